@@ -1,0 +1,575 @@
+Ebla-XMC specification
+======================
+
+Ebla-XMC cancels the cross-modulation product that forms in the LNA when
+transmit leakage through the duplexer meets a strong in-band blocker. It takes
+the received stream and the transmit stream, one complex sample of each every
+16 core cycles (5.12 Msps at 81.92 MHz). It forms a reference from the blocker
+and the transmit envelope, filters the reference through an adaptive FIR whose
+taps are kept for each LNA gain state, and subtracts the estimate from the
+received stream. The block is hardened flat on sky130 (sky130_fd_sc_hd and
+sky130_sram_macros) as one level, ``ebla_xmc``.
+
+The ports, the registers and the order of events at the ports are given in the
+interface description. This document gives the function, the number formats
+and the schedule that the RTL and the reference model share, then the
+memories, clocks, floorplan and budgets.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   tx_data -> TX delay (512x32) -> 16-sample window -> leakage model -> |y|^2 = env
+                                                                              |
+   residual e -> mix down (NCO) -> one-pole accumulator -> mix up             |
+              -> blocker buffer (256x32) -> b ------------------------> b x env
+                                                                              |
+                                         12-bit reference x -> delay line (flops)
+                                                                              |
+   rx_data -> RX delay (512x32) ----------> subtract <- sum of LANES lanes <--+
+                                               |        (16 taps each, LMS)
+                                               +-> out_data, residual e
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memory
+   * - Frame counter
+     - ``xmc_frame``
+     - Starts a frame on each accepted received sample, holds the mode,
+       configuration and gain bank of the frame, runs the clearing sweep and
+       opens the unit clock gates
+     - none
+   * - TX envelope
+     - ``xmc_tx_envelope``
+     - Collects one TX sample a frame, delays it, runs the 16-tap complex
+       leakage model and squares the magnitude
+     - 512x32
+   * - Blocker extractor
+     - ``xmc_blocker``
+     - Mixes the residual down with the NCO, smooths it, mixes it back up and
+       delays it
+     - 256x32
+   * - Reference former
+     - ``xmc_reference``
+     - Multiplies blocker by envelope, normalizes to 12-bit I/Q and keeps the
+       delay line of ``16 * LANES + 1`` samples
+     - none
+   * - Adaptive FIR lane
+     - ``xmc_lane`` (``LANES`` copies)
+     - One complex multiply-accumulate a cycle over its 16 taps, and the
+       sign-error LMS update of the same word
+     - 256x32 each
+   * - Subtractor
+     - ``xmc_subtractor``
+     - Delays the received sample, sums the lanes, subtracts and saturates
+     - 512x32
+   * - Register block
+     - ``xmc_regs``
+     - AXI4-Lite slave, registers, TX model taps, coefficient window, interrupt
+     - none
+
+``LANES`` is a parameter of the top level (3 to 5). Its value is set from the
+cell count of the first synthesis, as described under `Sizing`_.
+
+Number formats
+--------------
+
+All complex words carry I in bits 31:16 and Q in bits 15:0, both in two's
+complement. The table gives the range of every quantity that the model and the
+RTL share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Received sample ``r``, TX sample ``t``, TX model tap ``h``, residual ``e``
+     - 16-bit signed I and Q
+   * - Leakage model output ``y``
+     - 16-bit signed I and Q
+   * - Envelope ``env``
+     - 16-bit unsigned
+   * - NCO phase
+     - 24-bit unsigned
+   * - Local oscillator ``lo`` (``c`` = cosine, ``s`` = sine)
+     - 12-bit signed, magnitude at most 2047
+   * - Mixed-down residual ``d``
+     - 16-bit signed I and Q
+   * - Blocker accumulator ``acc``
+     - 24-bit signed I and Q (8 fraction bits)
+   * - Blocker estimate ``u`` and buffer output ``b``
+     - 16-bit signed I and Q
+   * - Reference ``x``
+     - 12-bit signed I and Q
+   * - Coefficient ``w``
+     - 16-bit signed I and Q, one 32-bit memory word
+   * - Estimate ``est``
+     - 16-bit signed I and Q
+
+The following operators are used throughout. ``v`` is an integer of any size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Meaning
+   * - ``rnd(v, s)``
+     - ``v`` for ``s = 0``, else ``floor((v + 2^(s-1)) / 2^s)``
+       (round half up)
+   * - ``sat_n(v)``
+     - ``v`` clipped to ``[-2^(n-1), 2^(n-1) - 1]``
+   * - ``usat_n(v)``
+     - ``v`` clipped to ``[0, 2^n - 1]``
+   * - ``v >>> s``
+     - ``floor(v / 2^s)``
+   * - ``sgn(v)``
+     - ``+1`` for ``v >= 0``, ``-1`` for ``v < 0``
+
+Every complex product ``a * b`` is ``(aI bI - aQ bQ) + j (aI bQ + aQ bI)``,
+formed exactly. Rounding and saturation are applied to I and Q separately.
+
+Frames
+------
+
+A frame starts at every clock edge at which ``rx_valid`` is sampled high while
+``rst_n`` is high and at least 16 edges have passed since the last accepted
+sample. A sample that comes sooner is dropped and sets ``RX_EARLY``. Frames are
+numbered ``n = 0, 1, 2, ...`` from the last core reset, and ``T_n`` is the edge
+at which the sample of frame ``n`` was sampled. Frame cycle ``k`` is the cycle
+that follows edge ``T_n + 1 + k``. The input may pause between frames. The
+units then hold their state, and pipelines already started run to their end.
+
+The received sample ``r[n]`` and the gain state ``g[n]`` are those sampled at
+``T_n``. The TX sample of frame ``n``, ``t[n]``, is the last TX sample sampled
+at an edge ``e`` with ``T_n <= e < T_(n+1)``, or zero if there is none. One that
+is sampled at the same edge as a received sample therefore belongs to the new
+frame. A second TX sample in one frame replaces the first and sets
+``TX_DOUBLE``. A frame with no TX sample sets ``TX_MISS`` when the next frame
+starts. TX samples are collected in both modes.
+
+The configuration registers are copied at the start of every frame, so a
+frame uses one set of values from start to end. The interface description
+gives the window within which a register write reaches a given frame.
+
+Frame algorithm
+---------------
+
+This section is the normative definition of the function. The reference model
+executes it frame by frame, and the RTL reproduces every memory word and every
+output sample bit for bit. The steps of frame ``n`` below use the values held
+at the start of the frame. Primed names are the values at its end.
+
+Mode and bank
+~~~~~~~~~~~~~
+
+1. ``cancel[n] = ENABLE and not sweeping``, with ``ENABLE`` from the frame's
+   copy of ``CTRL``. The canceller *starts* at frame ``n`` when ``cancel[n]``
+   is 1 and ``cancel[n-1]`` is 0 (``cancel[-1] = 0``).
+2. Gain queue. The queue holds up to four entries ``(gain, stamp)``, with a
+   10-bit frame stamp. ``last_gain``, the bank and the queue are cleared by the
+   core reset.
+
+   a. Apply: if the queue is not empty and ``(n - stamp_head) mod 1024 >= R``,
+      where ``R`` is the effective RX delay below, the bank becomes
+      ``gain_head`` and the head leaves the queue. At most one entry is applied
+      in a frame.
+   b. Push: if ``g[n] != last_gain``, then ``last_gain = g[n]`` and the entry
+      ``(g[n], n mod 1024)`` joins the queue. If the queue already holds four
+      entries, the newest entry is replaced by it instead, ``GAIN_OVF`` is set
+      and the adaptation hold is set.
+   c. The adaptation hold clears when the queue is empty.
+
+   ``bank[n]`` is the bank after step a, and ``hold[n]`` the hold after step c.
+   Because ``R >= 1``, an entry is never applied in the frame that pushed it,
+   so ``bank[n]`` is known before ``r[n]`` arrives.
+3. ``adapt[n] = ADAPT and cancel[n] and cancel[n-1] and bank[n] == bank[n-1]
+   and not hold[n]``.
+
+Delay memories
+~~~~~~~~~~~~~~
+
+Each delay memory has a write pointer and a fill count, both cleared by the
+core reset. In a frame in which it runs, it first reads the word ``D`` places
+behind the write pointer, then writes the new word at the pointer and advances
+it. The read returns zero unless ``fill >= D``, so no output ever depends on a
+word that was not written since the count was cleared. The fill count
+saturates at the memory depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Runs in
+     - Delay ``D``
+     - Word written in frame ``n``
+     - Fill count cleared by
+   * - RX delay (512 words)
+     - every frame
+     - ``RX_DELAY``, 0 meaning 512 (this is ``R``)
+     - ``r[n]``
+     - core reset
+   * - TX delay (512 words)
+     - cancel frames
+     - ``TX_DELAY``, 0 meaning 512
+     - ``t[n-1]``
+     - core reset, and the start of the canceller
+   * - Blocker buffer (256 words)
+     - every frame
+     - ``BLK_DELAY``, 0 meaning 256
+     - ``u`` (the blocker estimate of frame ``n-1``, zero after reset)
+     - core reset
+
+``t[n-1]`` is the TX sample of the frame before, collected in either mode. In
+the first frame after a core reset it is zero.
+
+TX envelope (cancel frames)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of the canceller the window ``W[0..15]``, the read register ``s``
+and the envelope register ``env`` are set to zero, and the window shift of
+step 1 below is skipped.
+
+1. Shift: ``W = {s, W[0..14]}``.
+2. Read: ``s' =`` the TX delay memory read of this frame.
+3. Leakage model: ``m = sum over j of h_j * W[j]``, for ``j = 0..15``, exactly.
+   ``y = sat_16(rnd(m, TX_SHIFT))``.
+4. Envelope: ``env' = usat_16(rnd(yI^2 + yQ^2, 15))``.
+
+The envelope used by the reference former of frame ``n`` is therefore the one
+computed in frame ``n-1``.
+
+In bypass frames the unit is stopped, and ``W``, ``s`` and ``env`` keep their
+values, which the next start clears.
+
+Blocker extractor (every frame)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The blocker works on ``e[n-1]``, the residual of the previous frame, held in
+the error register (zero after reset). ``phase`` is cleared by the core reset.
+
+1. ``b =`` the blocker buffer read of this frame. The buffer then stores ``u``.
+2. Local oscillator: ``i = phase[23:16]``, ``c = S((i + 64) mod 256)`` and
+   ``s = S(i)``, where ``S`` is the sine table below.
+3. Mix down: ``dI = sat_16(rnd(eI c + eQ s, 11))`` and
+   ``dQ = sat_16(rnd(eQ c - eI s, 11))``.
+4. Accumulate, for I and Q: ``acc' = acc + (((d * 256) - acc) >>> BLK_SHIFT)``.
+   The sum always lies between ``acc`` and ``d * 256``, so it needs no
+   saturation.
+5. Mix up, with ``a = acc' >>> 8``: ``uI' = sat_16(rnd(aI c - aQ s, 11))`` and
+   ``uQ' = sat_16(rnd(aI s + aQ c, 11))``.
+6. ``phase' = (phase + NCO_FREQ) mod 2^24``.
+
+The sine table gives ``S(i)`` for ``i = 0..255`` from the quarter table
+``Q(r) = floor(2047 sin(2 pi r / 256) + 1/2)``, ``r = 0..64``: with
+``q = i / 64`` (integer part) and ``r = i mod 64``, ``S(i)`` is ``Q(r)``,
+``Q(64 - r)``, ``-Q(r)`` and ``-Q(64 - r)`` for ``q`` = 0, 1, 2 and 3.
+
+Reference former (cancel frames)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``p = b * env`` for I and Q (a signed by unsigned product), and
+``x_next = sat_12(rnd(p, REF_SHIFT))``. ``x_next`` enters position 0 of the
+delay line at the start of the next frame, and every entry moves up one
+position. The line has ``16 * LANES + 1`` positions, ``X[0]`` to
+``X[16 LANES]``, and position ``p`` holds ``x[n-p]`` in frame ``n``.
+
+At the start of the canceller the whole line, and the value that would enter
+it, are set to zero. In bypass frames the line does not move.
+
+Lanes (cancel frames)
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``L`` holds taps ``q = 16 L + k``, ``k = 0..15``. The coefficient of tap
+``q`` for bank ``g`` is word ``16 g + k`` of lane ``L``'s memory.
+
+1. Filter: ``f = sum over q of w[bank[n], q] * X[q]``, exactly, over all lanes.
+2. Update, for every tap: with ``sI = sgn(e[n-1]I)`` and ``sQ = sgn(e[n-1]Q)``
+   and the update operand ``o = X[q+1]``,
+
+   - ``deltaI = rnd(sI oI + sQ oQ, MU_SHIFT)``
+   - ``deltaQ = rnd(sQ oI - sI oQ, MU_SHIFT)``
+   - ``w' = sat_16(w + delta)`` for I and Q if ``adapt[n]``, else ``w' = w``.
+
+   The filter of step 1 uses the words before this update.
+
+Subtractor (every frame)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``rd =`` the RX delay memory read of this frame.
+2. ``est = sat_16(rnd(f, EST_SHIFT))`` if ``cancel[n]``, else zero.
+3. ``out[n] = sat_16(rd - est)`` for I and Q. ``e[n] = out[n]`` is the new
+   content of the error register.
+
+``out[n]`` leaves on ``out_data`` 25 edges after ``T_n`` (see the interface
+description). In bypass frames the output is the delayed received stream, with
+the same latency.
+
+Clearing sweep
+~~~~~~~~~~~~~~
+
+After every core reset each lane writes zero to all 256 words of its memory,
+one word a cycle. ``STATUS.SWEEP`` is 1 until the sweep has ended, at most 264
+core cycles after ``rst_n`` is sampled high. Frames run in bypass meanwhile.
+The model starts every lane memory at zero.
+
+Lane schedule and the LMS budget
+--------------------------------
+
+In frame ``n`` lane ``L`` reads tap ``k`` through port 1 of its memory at frame
+cycle ``k``. The filter multiplies the word by ``X[q]``, and the update adds
+``delta`` from ``e[n-1]`` and ``X[q+1]`` and writes the word back through port
+0, ``D`` cycles after the read. The error ``e[n-1]`` is registered at frame
+cycle ``a`` of frame ``n`` when frames follow each other without a gap, and
+earlier when they do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Address to read data register (wrapper input register, macro, output register)
+     - 3
+   * - Complex multiply
+     - 2
+   * - Accumulate
+     - 1
+   * - Lane sum
+     - 1
+   * - Round, subtract and saturate into the error register
+     - 1
+
+The last read is at cycle 15, so the error register loads at cycle
+``15 + 8 = 23``, which is cycle ``a = 7`` of the next frame. The conditions
+below bind, with ``u = 3`` cycles for transport to the lane and the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Reason
+     - With ``a = 7``, ``D = 11``
+   * - ``D >= a + u``
+     - The write of tap 0 needs the error
+     - ``11 >= 10``
+   * - ``D <= 15``
+     - Tap ``k`` is written before the next frame reads it at cycle ``16 + k``
+     - holds
+   * - ``15 + D - a <= 22``
+     - The last coefficient write follows the error register within 22 cycles
+     - 19
+   * - Error hold
+     - The error register reloads every frame, so each lane copies ``e[n-1]``
+       when tap 0 is updated and keeps it for the 16 updates
+     - holds
+   * - Operand reach
+     - ``X[q+1]`` is taken at the read of tap ``q``, together with ``X[q]``,
+       and travels with the word
+     - line of ``16 LANES + 1``
+
+Port 1 reads and port 0 writes, so a read and a write meet on one word only if
+``D`` were a multiple of 16. The write carries its own address, so a bank
+change never moves a write in flight. The lanes carry assertions for the
+22-cycle bound, the error tag of every write and the operand index.
+
+After the last cancel frame the lane clock gates stay open until its last
+write has reached the memory (the drain, 32 cycles from the frame start).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Ports used
+     - Accesses a frame
+   * - TX delay
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - port 0
+     - 1 read, 1 write
+   * - RX delay
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - port 0
+     - 1 read, 1 write
+   * - Blocker buffer
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - port 0
+     - 1 read, 1 write
+   * - Lane coefficients (``LANES``)
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - port 1 reads, port 0 writes
+     - 16 reads, 16 writes
+
+Every macro sits behind a wrapper (``xmc_sram_512x32``, ``xmc_sram_256x32``).
+The wrapper drives the macro inputs from registers, and registers the read
+data before any logic, because the macros give read data after the falling
+edge. A request presented in cycle ``c`` therefore returns data in cycle
+``c + 3``. The delay memories tie the inputs of port 1. Memory contents are not
+reset. The coefficient window of the register block reaches the lane memories
+only while the lanes are idle: a window read uses port 1 and a window write
+uses port 0, with the AXI byte strobes as the write mask.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 81.92 MHz (12.207 ns)
+     - every unit but the register block
+   * - ``reg_clk``
+     - 40.96 MHz (24.414 ns)
+     - register block and AXI port
+
+Both clocks come from one source. Every rising edge of ``reg_clk`` coincides
+with a rising edge of ``clk``, and paths between them are timed as synchronous,
+with one core cycle. The two clock ports may arrive up to 0.3 ns apart in
+either direction. That offset is added to the uncertainty of every path
+between the clocks, so that it is closed at the block level.
+
+An event from ``reg_clk`` to ``clk`` is a toggle, so that the core sees it once.
+An event from ``clk`` to ``reg_clk`` is held for two core cycles, so that one
+register clock edge sees it. Levels (the core mode, the reset state, the sweep
+state) cross as registered levels. Either reset clears both sides of every
+crossing, so that a command in flight is dropped and never repeated.
+
+Both resets are active low and synchronous to their own clock. ``rst_n`` resets
+the core: pipelines, pointers, fill counts, frame count, gain queue, NCO,
+accumulator and error register. It leaves the registers as they are.
+``reg_rst_n`` returns the registers to their defaults, which select bypass, and
+the core follows at its next frame. While ``rst_n`` is low, received and TX
+samples are dropped and no coefficient window access is accepted. While
+``reg_rst_n`` is low, the AXI port holds its ready signals low. The minimum
+lengths and the effect on each crossing are in the interface description.
+
+In bypass the TX envelope, the reference former and each lane are stopped by
+their own clock gate near the root of the clock tree. A gate is also open while
+the core is in reset, during the sweep, during the drain after the last cancel
+frame and for a coefficient window access. The blocker extractor, the frame
+counter, the subtractor and the register block always run, so the output
+latency is the same in both modes, and no sample is lost or repeated at a
+switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 12.207 ns, ``reg_clk`` 24.414 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 50 ns (20 MHz)
+     - ``scan_en`` = 1, clock gates open
+
+Scan chains stay within one clock, so no lockup latch is needed. Each chain
+holds at most 800 flops. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the
+test enable on ``scan_en``.
+
+Sizing
+------
+
+The cell count is taken from the synthesized netlist as the sign-off size check
+counts it, without buffers and ties. ``LANES`` takes the value from 3 to 5
+whose count comes nearest 38,000 cells. The counts are recorded in the run
+table.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle whose utilization is 45%, counted as standard
+cells and macros over the core area on the placed netlist with scan flops,
+before the clock tree and repair. The outline is fixed at RTL freeze. The
+floorplan follows the data flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West column, north
+     - TX delay memory, mirrored (MY) so that its port-0 edges face south and
+       east, with the TX input registers south of it
+   * - West column, middle
+     - Blocker buffer, with the TX envelope north of it and the blocker
+       extractor and received-sample inputs south of it
+   * - West column, south
+     - RX delay memory, flipped so that its port-0 edge faces north
+   * - East of the west column
+     - Lane memories in two rows about a central channel (the upper row takes
+       the odd lane), port 1 facing the channel
+   * - Central channel
+     - Reference former and its delay line among the lanes, then the lane sum
+       and subtractor at the east end, beside the output pins
+   * - South, middle
+     - Register block, beside the AXI pins and the clock ports
+
+Each lane's multiply-accumulate sits in the channel beside its memory's read
+edge. Its update path runs round the memory to port 0 on the far edge, with a
+register on each side. Port 1 of the 256x32 macro spreads over three edges
+(``dout1``, ``clk1`` and ``addr1[0]`` on top, ``addr1[3:1]`` and ``csb1`` east,
+``addr1[7:4]`` at the bottom), so the read address registers are split between
+the channel and the far band. Channels between memories are at least 60 um
+wide, and soft blockages keep the placer out of their mouths. Macros sit on the
+routing grid with halos, and a row beside a macro is either at least 14 um long
+or removed. The north half of the west edge is kept free of pins for the rev B
+TX pins.
+
+The power grid has met1 rails and met4 straps of the block's own, joined to
+horizontal met5 straps that stand for the chip grid. The met5 straps are the
+supply pins and the feed points for IR analysis. Signals route on met1 to met4.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Logic in one stage
+     - about 9.2 ns
+     - 12.207 ns less 0.35 ns uncertainty, 0.7 ns skew, 0.3 ns clock OCV,
+       1.2 ns scan flop clock-to-output and setup, and 5% OCV on the data
+   * - Memory read data
+     - about 4 ns to the first flop (estimate)
+     - data 0.53 ns after the falling edge on a typical-only view derated by
+       10%, less uncertainty, skew and setup
+   * - Received and gain inputs
+     - 7.5 ns to the first flop
+     - 12.207 - 4.3 - 0.35
+   * - TX inputs
+     - 6.9 ns (rev B 5.7 ns)
+     - 12.207 - 4.9 (6.1) - 0.35
+   * - Output
+     - 6.3 ns from the clock (rev B 5.1 ns)
+     - 12.207 - 5.5 (6.7) - 0.35
+   * - Between ``clk`` and ``reg_clk``
+     - one core cycle, with 0.3 ns more uncertainty each way
+     - port arrival offset
+   * - Clock tree
+     - insertion at most 3.5 ns, skew at most 0.7 ns
+     - over all flops and memory clock pins of both clocks, slow corner
+   * - IR drop
+     - 3% of each rail
+     - all of it at this level, with 5 mW a memory
+   * - Idle power
+     - standard-cell power in bypass at most 15% of full load
+     - same corner and period, from the two workloads
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must be within 5% of the period (WNS no worse than -0.61 ns)
+before the clock tree is built. That check carries the 0.7 ns skew budget as
+extra setup uncertainty, so that it means the same before and after the tree.
