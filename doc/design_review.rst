@@ -1,0 +1,123 @@
+Ebla-XMC design review
+======================
+
+The plan was reviewed before design work by reading it against the
+requirements, in passes over normal operation, limits with errors and mode
+changes, and budgets. A second reading of the plan added the cases D1 to D5.
+Each row gives the failing case as found on the plan, the fix now in the
+specification, and the test or run that covers it. Severity is serious where
+the block would compute a wrong result or hang, and minor where a budget or a
+layout detail was wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lane memories are busy in every cycle of cancel mode, and a lane's
+       clock gate stops its memory in bypass, so the clearing sweep writes
+       nothing and a window write is overwritten by the next write-back.
+     - serious
+     - Lane gates are also open in reset, during the sweep and for a window
+       access. The window reaches the memories only in bypass, and completes
+       with SLVERR in cancel mode.
+     - pending
+   * - R2
+     - The error register reloads every frame, so with ``D = 11`` the last
+       four taps of each lane would update with the next sample's error.
+     - serious
+     - Each lane copies ``e[n-1]`` when tap 0 is updated and keeps it for the
+       16 updates.
+     - pending
+   * - R3
+     - The update operand of the last tap is read after the line has shifted
+       and would lie outside the line.
+     - serious
+     - The update operand ``X[q+1]`` is taken with the filter operand at the
+       read and carried with the word.
+     - pending
+   * - R4
+     - The gain bank followed the newest received sample instead of the one
+       being cancelled, so a gain step adapted the wrong bank for the length of
+       the RX delay.
+     - serious
+     - A four-entry queue of gain changes stamped with their frame applies each
+       change when its sample leaves the RX delay.
+     - pending
+   * - R5
+     - A TX sample 4 cycles late, or a gap in the TX stream, moved the TX
+       write pointer for good.
+     - serious
+     - The TX pointer advances once a frame and writes the frame's last TX
+       sample, or zero.
+     - pending
+   * - R6
+     - A reset of one side of a toggle crossing repeated or invented a window
+       command.
+     - serious
+     - Either reset clears both sides of every crossing.
+     - pending
+   * - R7
+     - The floorplan fitted ``LANES = 4`` only, while the estimate chose 5.
+     - serious
+     - The outline is derived after ``LANES`` is set, the blocker buffer
+       joins the west column and the upper lane row takes the odd lane.
+     - pending
+   * - R8
+     - The stage and memory read budgets left out scan flop overhead, skew
+       and clock OCV, about 1.2 ns too generous.
+     - minor
+     - Stage budget 9.2 ns, memory read 4 ns, and the placed check carries
+       the skew budget as setup uncertainty.
+     - pending
+   * - R9
+     - Port 1 of the 256x32 macro spreads over three edges, so a read address
+       register in the channel drives wires round the macro.
+     - minor
+     - Read address registers are split between the channel and the far band,
+       and those nets count in the channel's track budget.
+     - pending
+   * - D1
+     - Entering bypass closed the lane gates with eleven writes a lane still
+       in flight. A later window write opened the gate, the frozen writes
+       moved again, and an old tap could replace the new value after OKAY.
+     - serious
+     - The lane gates stay open for a drain of 32 cycles after the last
+       cancel frame, and window accesses wait for the drain, judged by the
+       core's own state.
+     - pending
+   * - D2
+     - A core reset during a window access cleared the crossing, so the
+       register block owed a response that never came, and the bus hung.
+     - serious
+     - A held or dropped window access completes once with SLVERR. No window
+       access is accepted while the core is in reset.
+     - pending
+   * - D3
+     - After a gain queue overflow the lost entry was the newest, so once the
+       queue drained the lanes filtered and adapted the previous bank until
+       the next gain change.
+     - serious
+     - On overflow the newest entry is replaced by the latest gain and its
+       frame, and adaptation holds until the queue is empty.
+     - pending
+   * - D4
+     - A window write acknowledged during the clearing sweep was erased when
+       the sweep reached its word.
+     - serious
+     - Window accesses wait until the sweep has ended.
+     - pending
+   * - D5
+     - Paths between ``clk`` and ``reg_clk`` had only the 50 ps hold
+       uncertainty, so an arrival offset of the two clock ports at the chip
+       level broke hold.
+     - serious
+     - The specification allows the two ports to arrive up to 0.3 ns apart,
+       and the constraints add that offset to setup and hold uncertainty on
+       every path between the clocks.
+     - pending
