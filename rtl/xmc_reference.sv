@@ -1,0 +1,181 @@
+// Reference former
+
+module xmc_reference #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   core_rst,
+  input  logic                   frame_go,
+  input  logic [3:0]             frame_cycle,
+  input  logic                   frame_busy,
+  input  logic                   cancel,
+  input  logic                   cancel_start,
+  input  logic [4:0]             ref_shift,
+  input  logic [31:0]            blocker,
+  input  logic [15:0]            env,
+  output logic [LANES-1:0][23:0] filter_operand,
+  output logic [LANES-1:0][23:0] update_operand
+);
+
+  localparam int Positions = 16 * LANES + 1;
+
+  // Product b * env in carry-save form, I from frame cycle 8 and Q from
+  // cycle 9 through one multiplier. b is recoded to radix-4 Booth digits. Each
+  // row is 18 bits with its sign bit inverted, the sign extensions being
+  // folded into one constant, and the +1 of a negated row sits in the free low
+  // bits of the next row. The rounding half of REF_SHIFT is one more operand.
+  localparam int ProductWidth = 33;
+  localparam logic [ProductWidth-1:0] SignFold = ProductWidth'(-33'sh0_aaaa_0000);
+
+  logic [15:0]                   factor;
+  logic [16:0]                   factor_bits;
+  logic [2:0]                    digit [8];
+  logic [9:0][ProductWidth-1:0]  rows;
+  logic [ProductWidth-1:0]       half_step;
+
+  assign factor = frame_cycle[0] ? blocker[15:0] : blocker[31:16];
+  assign factor_bits = {factor, 1'b0};
+  assign half_step = ref_shift == 5'd0 ? '0 : ProductWidth'(1) << (ref_shift - 5'd1);
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      logic [17:0] selected;
+      logic [17:0] row;
+      digit[index][2] = factor_bits[2*index+2];
+      digit[index][1] = factor_bits[2*index+1] ^ factor_bits[2*index];
+      digit[index][0] = (factor_bits[2*index+2] && !factor_bits[2*index+1] && !factor_bits[2*index]) ||
+                        (!factor_bits[2*index+2] && factor_bits[2*index+1] && factor_bits[2*index]);
+      selected = digit[index][1] ? {2'b00, env} : (digit[index][0] ? {1'b0, env, 1'b0} : 18'd0);
+      row = selected ^ {18{digit[index][2]}};
+      rows[index] = ProductWidth'({!row[17], row[16:0]}) << (2 * index);
+      if (index > 0) begin
+        rows[index][2*index-2] = digit[index-1][2];
+      end
+    end
+    rows[8] = SignFold | (ProductWidth'(digit[7][2]) << 14);
+    rows[9] = half_step;
+  end
+
+  logic [ProductWidth-1:0] tree_sum;
+  logic [ProductWidth-1:0] tree_carry;
+  logic [ProductWidth-1:0] save_sum;
+  logic [ProductWidth-1:0] save_carry;
+
+  xmc_compressor #(
+    .WIDTH (ProductWidth),
+    .COUNT (10)
+  ) u_tree (
+    .operands (rows),
+    .sum      (tree_sum),
+    .carry    (tree_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    save_sum <= tree_sum;
+    save_carry <= tree_carry;
+  end
+
+  // Resolve the product
+  logic [ProductWidth-1:0] product_sum;
+  logic [ProductWidth-1:0] product;
+
+  xmc_adder #(
+    .WIDTH (ProductWidth)
+  ) u_product (
+    .a        (save_sum),
+    .b        (save_carry),
+    .carry_in (1'b0),
+    .sum      (product_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    product <= product_sum;
+  end
+
+  // Shift and saturate to 12 bits, I at frame cycle 10 and Q at cycle 11
+  logic [ProductWidth-1:0] shifted;
+  logic [21:0]             shifted_top;
+  logic [11:0]             rounded;
+  logic [23:0]             x_next;
+
+  assign shifted = ProductWidth'($signed(product) >>> ref_shift);
+  assign shifted_top = shifted[ProductWidth-1:11];
+
+  always_comb begin
+    if (!shifted_top[21] && shifted_top != '0) begin
+      rounded = 12'h7ff;
+    end else if (shifted_top[21] && shifted_top != '1) begin
+      rounded = 12'h800;
+    end else begin
+      rounded = shifted[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_busy && frame_cycle == 4'd10) begin
+      x_next[23:12] <= rounded;
+    end
+    if (frame_busy && frame_cycle == 4'd11) begin
+      x_next[11:0] <= rounded;
+    end
+  end
+
+  // Delay line. A position reads as zero until a sample of the running
+  // canceller has reached it, which stands for the clearing at its start.
+  logic [Positions-1:0][23:0] line;
+  logic [Positions-1:0]       line_valid;
+  logic                       line_shift;
+
+  assign line_shift = frame_go && cancel;
+
+  always_ff @(posedge clk) begin
+    if (line_shift) begin
+      line <= {line[Positions-2:0], x_next};
+    end
+  end
+
+  // The value that would enter after the start frame is zero as well
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      line_valid <= '0;
+    end else if (line_shift) begin
+      line_valid <= {line_valid[Positions-2:0], !cancel_start};
+    end else if (cancel_start) begin
+      line_valid <= '0;
+    end
+  end
+
+  // Operands: X[16L+k] in frame cycle k+1, and X[16L+16] from cycle 16 on
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    localparam int Base = 16 * lane;
+    localparam int UpdateIndex = Base + 16;
+
+    logic [15:0][23:0] taps;
+    logic [15:0]       taps_valid;
+    logic [23:0]       filter_next;
+    logic [23:0]       update_next;
+    int                filter_index;
+
+    assign taps = line[Base +: 16];
+    assign taps_valid = line_valid[Base +: 16];
+    assign filter_index = Base + 32'(frame_cycle);
+    assign filter_next = taps_valid[frame_cycle] && !cancel_start ? taps[frame_cycle] : 24'd0;
+    assign update_next = line_valid[UpdateIndex] && !cancel_start ? line[UpdateIndex] : 24'd0;
+
+    always_ff @(posedge clk) begin
+      filter_operand[lane] <= filter_next;
+      if (frame_busy && frame_cycle == 4'd15) begin
+        update_operand[lane] <= update_next;
+      end
+    end
+
+    // both operands of every tap lie inside the line
+    always_ff @(posedge clk) begin
+      if (frame_busy && cancel) begin
+        assert (filter_index < Positions && UpdateIndex < Positions)
+          else $error("lane %0d: operand index %0d or %0d outside the line", lane, filter_index, UpdateIndex);
+      end
+    end
+  end
+
+endmodule
