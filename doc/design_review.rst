@@ -26,21 +26,21 @@ layout detail was wrong.
      - Lane gates are also open in reset, during the sweep and for a window
        access. The window reaches the memories only in bypass, and completes
        with SLVERR in cancel mode.
-     - pending
+     - Bench runs ``window`` (both modes, sweep) and ``resets``. Gate-level runs from random starts are still to come.
    * - R2
      - The error register reloads every frame, so with ``D = 11`` the last
        four taps of each lane would update with the next sample's error.
      - serious
      - Each lane copies ``e[n-1]`` when tap 0 is updated and keeps it for the
        16 updates.
-     - pending
+     - Run ``workload`` compares every coefficient word of the banks used; the lane assertion on the error tag of every write.
    * - R3
      - The update operand of the last tap is read after the line has shifted
        and would lie outside the line.
      - serious
      - The update operand ``X[q+1]`` is taken with the filter operand at the
        read and carried with the word.
-     - pending
+     - Run ``oldest_tap`` at LANES 3, 4 and 5 with energy at the oldest lag; the operand index assertion.
    * - R4
      - The gain bank followed the newest received sample instead of the one
        being cancelled, so a gain step adapted the wrong bank for the length of
@@ -48,40 +48,40 @@ layout detail was wrong.
      - serious
      - A four-entry queue of gain changes stamped with their frame applies each
        change when its sample leaves the RX delay.
-     - pending
+     - Run ``gain_step`` (RX delay 40, coupling by gain state) and ``gain_overflow``.
    * - R5
      - A TX sample 4 cycles late, or a gap in the TX stream, moved the TX
        write pointer for good.
      - serious
      - The TX pointer advances once a frame and writes the frame's last TX
        sample, or zero.
-     - pending
+     - Run ``tx_timing`` (4 cycles late, 100-frame gap, two samples in a frame).
    * - R6
      - A reset of one side of a toggle crossing repeated or invented a window
        command.
      - serious
      - Either reset clears both sides of every crossing.
-     - pending
+     - Runs ``resets`` and ``reset_offsets``.
    * - R7
      - The floorplan fitted ``LANES = 4`` only, while the estimate chose 5.
      - serious
      - The outline is derived after ``LANES`` is set, the blocker buffer
        joins the west column and the upper lane row takes the odd lane.
-     - pending
+     - Floorplan and placement at LANES 3, 4 and 5 in the run table.
    * - R8
      - The stage and memory read budgets left out scan flop overhead, skew
        and clock OCV, about 1.2 ns too generous.
      - minor
      - Stage budget 9.2 ns, memory read 4 ns, and the placed check carries
        the skew budget as setup uncertainty.
-     - pending
+     - Placed timing of the trial netlist with the skew budget in the setup uncertainty (run table). Signed-off timing after the tree is still to come.
    * - R9
      - Port 1 of the 256x32 macro spreads over three edges, so a read address
        register in the channel drives wires round the macro.
      - minor
      - Read address registers are split between the channel and the far band,
        and those nets count in the channel's track budget.
-     - pending
+     - Open: needs global and detailed routing of the lane channels.
    * - D1
      - Entering bypass closed the lane gates with eleven writes a lane still
        in flight. A later window write opened the gate, the frozen writes
@@ -90,14 +90,14 @@ layout detail was wrong.
      - The lane gates stay open for a drain of 32 cycles after the last
        cancel frame, and window accesses wait for the drain, judged by the
        core's own state.
-     - pending
+     - Run ``window`` (window write held by the drain, then used by the next cancel frames).
    * - D2
      - A core reset during a window access cleared the crossing, so the
        register block owed a response that never came, and the bus hung.
      - serious
      - A held or dropped window access completes once with SLVERR. No window
        access is accepted while the core is in reset.
-     - pending
+     - Runs ``resets`` (SLVERR once for a held access) and ``reset_offsets`` (a reset at every cycle of a window transfer).
    * - D3
      - After a gain queue overflow the lost entry was the newest, so once the
        queue drained the lanes filtered and adapted the previous bank until
@@ -105,13 +105,13 @@ layout detail was wrong.
      - serious
      - On overflow the newest entry is replaced by the latest gain and its
        frame, and adaptation holds until the queue is empty.
-     - pending
+     - Run ``gain_overflow`` (bank 5 adapted, bank 4 untouched).
    * - D4
      - A window write acknowledged during the clearing sweep was erased when
        the sweep reached its word.
      - serious
      - Window accesses wait until the sweep has ended.
-     - pending
+     - Run ``window`` (write during the sweep kept).
    * - D5
      - Paths between ``clk`` and ``reg_clk`` had only the 50 ps hold
        uncertainty, so an arrival offset of the two clock ports at the chip
@@ -120,4 +120,4 @@ layout detail was wrong.
      - The specification allows the two ports to arrive up to 0.3 ns apart,
        and the constraints add that offset to setup and hold uncertainty on
        every path between the clocks.
-     - pending
+     - Both mode constraints add 0.3 ns between the clocks. Hold at the fast corner after the tree is still to come.

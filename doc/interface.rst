@@ -133,7 +133,7 @@ from a flop. Edges are clock edges of the port's own clock.
      - 10, 10
      - both
      - south
-     - scan chains (8 on ``clk``, 2 on ``reg_clk``)
+     - scan chains (0 to 8 on ``clk``, 9 on ``reg_clk``)
 
 Sample streams
 --------------

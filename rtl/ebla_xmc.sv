@@ -1,7 +1,7 @@
 // Ebla-XMC cross-modulation canceller
 
 module ebla_xmc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

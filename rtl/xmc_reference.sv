@@ -29,7 +29,6 @@ module xmc_reference #(
 
   logic [15:0]                   factor;
   logic [16:0]                   factor_bits;
-  logic [2:0]                    digit [8];
   logic [9:0][ProductWidth-1:0]  rows;
   logic [ProductWidth-1:0]       half_step;
 
@@ -37,24 +36,31 @@ module xmc_reference #(
   assign factor_bits = {factor, 1'b0};
   assign half_step = ref_shift == 5'd0 ? '0 : ProductWidth'(1) << (ref_shift - 5'd1);
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      logic [17:0] selected;
-      logic [17:0] row;
-      digit[index][2] = factor_bits[2*index+2];
-      digit[index][1] = factor_bits[2*index+1] ^ factor_bits[2*index];
-      digit[index][0] = (factor_bits[2*index+2] && !factor_bits[2*index+1] && !factor_bits[2*index]) ||
-                        (!factor_bits[2*index+2] && factor_bits[2*index+1] && factor_bits[2*index]);
-      selected = digit[index][1] ? {2'b00, env} : (digit[index][0] ? {1'b0, env, 1'b0} : 18'd0);
-      row = selected ^ {18{digit[index][2]}};
-      rows[index] = ProductWidth'({!row[17], row[16:0]}) << (2 * index);
-      if (index > 0) begin
-        rows[index][2*index-2] = digit[index-1][2];
-      end
+  for (genvar index = 0; index < 8; index++) begin : g_row
+    logic        negate;
+    logic        one;
+    logic        two;
+    logic [17:0] selected;
+    logic [17:0] row;
+    logic [ProductWidth-1:0] placed;
+
+    assign negate = factor_bits[2*index+2];
+    assign one = factor_bits[2*index+1] ^ factor_bits[2*index];
+    assign two = (factor_bits[2*index+2] && !factor_bits[2*index+1] && !factor_bits[2*index]) ||
+                 (!factor_bits[2*index+2] && factor_bits[2*index+1] && factor_bits[2*index]);
+    assign selected = one ? {2'b00, env} : (two ? {1'b0, env, 1'b0} : 18'd0);
+    assign row = selected ^ {18{negate}};
+    assign placed = ProductWidth'({!row[17], row[16:0]}) << (2 * index);
+
+    if (index == 0) begin : g_first
+      assign rows[index] = placed;
+    end else begin : g_next
+      assign rows[index] = placed | (ProductWidth'(g_row[index-1].negate) << (2 * index - 2));
     end
-    rows[8] = SignFold | (ProductWidth'(digit[7][2]) << 14);
-    rows[9] = half_step;
   end
+
+  assign rows[8] = SignFold | (ProductWidth'(g_row[7].negate) << 14);
+  assign rows[9] = half_step;
 
   logic [ProductWidth-1:0] tree_sum;
   logic [ProductWidth-1:0] tree_carry;

@@ -133,12 +133,15 @@ module xmc_subtractor #(
     end
   end
 
+  logic [65:0] lane_word;
+
   always_comb begin
     sum_i_terms[LANES] = half_step;
     sum_q_terms[LANES] = half_step;
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_i_terms[lane] = SumWidth'($signed(lane_sum[lane][65:33]));
-      sum_q_terms[lane] = SumWidth'($signed(lane_sum[lane][32:0]));
+      lane_word = lane_sum[lane];
+      sum_i_terms[lane] = SumWidth'($signed(lane_word[65:33]));
+      sum_q_terms[lane] = SumWidth'($signed(lane_word[32:0]));
     end
   end
 

@@ -1,0 +1,43 @@
+include = "signoff/ebla_xmc.limits.toml"
+design = "design.json"
+
+# Both clocks come from one source, and every register clock edge is a core clock edge
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/ebla_xmc/1_synth.v"
+odb = "build/ebla_xmc/6_final.odb"
+gds = "build/ebla_xmc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The flow reads run-time copies of the memory LEFs that give every input pin an
+# antenna gate area, so that antenna repair sees the nets into the macros.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["sim/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["sim/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after placement, so the synthesized netlist leaves these ports unconnected"
+
+[power]
+workload = "test=workload"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the memory views limit these pins to 0.04 ns, which no cell meets at the slow corner, so they are held to the SDC's limit of the design"
