@@ -28,7 +28,7 @@ SETTINGS := flow/settings.tcl flow/names.tcl
 TIMING := flow/timing.tcl flow/rc.tcl flow/checks.tcl $(SDC)
 
 .DEFAULT_GOAL := help
-.PHONY: help views synth floorplan pdn scan global_place place ci check-floorplan \
+.PHONY: help test views synth floorplan pdn scan global_place place ci check-floorplan \
   check-floorplan-fault early clean FORCE
 
 help:
@@ -41,6 +41,8 @@ help:
 	@echo "  make scan             scan flop replacement, $(B)/2_3_scan.odb"
 	@echo "  make global_place     global placement and its checks, $(B)/3_1_global_place.odb"
 	@echo "  make place            repair, detailed placement and timing repair, $(B)/3_place.odb"
+	@echo "  make test             model tests, generated cases, sign-off of lock, design, bench,"
+	@echo "                       coverage and mutants, then make ci"
 	@echo "  make ci               flow through global placement, floorplan check, early sign-off"
 	@echo "  make check-floorplan  floorplan and scan targets on DB (default: the global placement)"
 	@echo "  make check-floorplan-fault"
@@ -121,6 +123,12 @@ ci: $(STAMPS)/global_place
 	$(MAKE) --no-print-directory check-floorplan DB=$(B)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory early
+
+test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
+	$(MAKE) --no-print-directory ci
 
 clean:
 	rm -rf $(B)

@@ -17,6 +17,7 @@ module xmc_tb;
   localparam int OP_READ = 1;
   localparam int OP_BOTH = 2;
   localparam int OP_POLL = 3;
+  localparam int OP_OVERLAP = 4;
 
   localparam int FRAME = 16;
   localparam int LATENCY = 24;
@@ -178,6 +179,7 @@ module xmc_tb;
   int w_edge;
   int ar_edge;
   int response_edge;
+  int read_edge;
   int ready_wait;
   int delayed_channel;
   int poll_next;
@@ -239,11 +241,12 @@ module xmc_tb;
   // give a sample sampled at that edge, rst and regrst a reset low for a number of
   // clk or reg_clk edges, out the expected out_data and its mask, irq the expected
   // level, mark the start (1) and end (2) of the throughput window, and junk whether
-  // idle inputs carry random data. write, read, both and poll are register port
-  // operations, whose fields are the address, data, mask or strobe, the other data
-  // a read may return, the response (4 for OKAY or SLVERR), the first and last edge
-  // allowed for the handshake, the register clock cycles allowed for the response,
-  // the edge by which it must be done, and the flags.
+  // idle inputs carry random data. write, read, both, overlap and poll are register
+  // port operations, whose fields are the address, data, mask or strobe, the other
+  // data a read may return, the response (4 for OKAY or SLVERR), the first and last
+  // edge allowed for the handshake, the register clock cycles allowed for the response,
+  // the edge by which it must be done, and the flags. both presents a write and a read
+  // together, and overlap presents a write as soon as its read has been accepted.
   task automatic load_case();
     int file;
     int count;
@@ -309,7 +312,7 @@ module xmc_tb;
         note_queue.push_back(note);
       end
       else if (kind == "end") end_edge = at;
-      else if (kind == "write" || kind == "read" || kind == "both" || kind == "poll") begin
+      else if (kind == "write" || kind == "read" || kind == "both" || kind == "overlap" || kind == "poll") begin
         if (fields != 12) begin
           $display("ERROR: %s line %0d has %0d fields: %s", case_file, line_number, fields, line);
           $display("BENCH FAIL bad case file");
@@ -317,7 +320,8 @@ module xmc_tb;
           $finish;
           return;
         end
-        entry.kind = kind == "write" ? OP_WRITE : kind == "read" ? OP_READ : kind == "both" ? OP_BOTH : OP_POLL;
+        entry.kind = kind == "write" ? OP_WRITE : kind == "read" ? OP_READ : kind == "both" ? OP_BOTH :
+                     kind == "overlap" ? OP_OVERLAP : OP_POLL;
         entry.start = at;
         entry.address = field[0][15:0];
         entry.data = field[1];
@@ -515,6 +519,10 @@ module xmc_tb;
     if (r_held && (s_axil_rvalid !== 1'b1 || s_axil_rresp !== r_held_resp || s_axil_rdata !== r_held_data)) fail("RVALID, RRESP or RDATA changed before RREADY");
 
     if (s_axil_bvalid === 1'b1 && writes_open == 0) fail("a write response came with no write transfer open");
+    if ((aw_handshake || w_handshake) && reads_open > 0) fail("a write channel handshake fell while a read was open");
+    if (ar_handshake && (writes_open > 0 || address_waiting > 0 || data_waiting > 0)) begin
+      fail("a read address handshake fell while a write was open");
+    end
     if (s_axil_rvalid === 1'b1 && reads_open == 0) fail("a read response came with no read transfer open");
     if (b_handshake && writes_open > 0) writes_open--;
     if (r_handshake && reads_open > 0) reads_open--;
@@ -576,6 +584,13 @@ module xmc_tb;
     if (ar_handshake) begin
       s_axil_arvalid = 1'b0;
       ar_edge = edge_next - 2;
+      if (op_active && op.kind == OP_OVERLAP) begin
+        s_axil_awaddr = op.address;
+        s_axil_wdata = op.data;
+        s_axil_wstrb = op.mask[3:0];
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
     end
 
     if (op_active && b_handshake) begin
@@ -617,6 +632,11 @@ module xmc_tb;
         if (op.kind == OP_BOTH && (ar_edge <= aw_edge || ar_edge <= w_edge)) begin
           fail($sformatf("read beside a write to %04h (line %0d) was taken first", op.address, op.line));
         end
+        if (op.kind == OP_OVERLAP && r_data_seen !== op.alternative) begin
+          fail($sformatf("read ahead of a write to %04h (line %0d) returned %08h, expected the old value %08h",
+                         op.address, op.line, r_data_seen, op.alternative));
+        end
+        read_edge = edge_next - 2;
         if ((op.flags & IRQ_CHECK) != 0 && r_seen == 2'd0 && irq_seen !== |(r_data_seen[3:0] & irq_enable)) begin
           fail($sformatf("irq is %b with STATUS %08h and IRQ_EN %h (line %0d)", irq_seen, r_data_seen, irq_enable, op.line));
         end
@@ -625,6 +645,18 @@ module xmc_tb;
       end
     end
     if (op_active && op.kind == OP_BOTH && write_done && read_done) finish_op("write and read");
+    if (op_active && op.kind == OP_OVERLAP && write_done && read_done) begin
+      // The port is idle again after the read response, so the write must follow within two register cycles
+      if (aw_edge <= read_edge || w_edge <= read_edge) begin
+        fail($sformatf("write to %04h (line %0d) was accepted at edges %0d and %0d, before the read response at %0d",
+                       op.address, op.line, aw_edge, w_edge, read_edge));
+      end
+      else if ((aw_edge > w_edge ? aw_edge : w_edge) > read_edge + 6) begin
+        fail($sformatf("write to %04h (line %0d) was accepted at edge %0d, more than 2 register cycles after the read response",
+                       op.address, op.line, aw_edge > w_edge ? aw_edge : w_edge));
+      end
+      finish_op("read and write");
+    end
 
     // A register reset drops the transfer in flight
     if (op_active && reg_reset_start > 0 && edge_next == reg_reset_start + 4) begin
@@ -649,6 +681,7 @@ module xmc_tb;
       w_edge = 0;
       ar_edge = 0;
       response_edge = 0;
+      read_edge = 0;
       write_done = 0;
       read_done = 0;
       delayed_channel = 0;
@@ -662,7 +695,7 @@ module xmc_tb;
         s_axil_wvalid = (op.flags & ADDRESS_FIRST) == 0;
         delayed_channel = (op.flags & (DATA_FIRST | ADDRESS_FIRST)) != 0 ? 2 : 0;
       end
-      if (op.kind == OP_READ || op.kind == OP_BOTH || op.kind == OP_POLL) begin
+      if (op.kind == OP_READ || op.kind == OP_BOTH || op.kind == OP_POLL || op.kind == OP_OVERLAP) begin
         s_axil_araddr = op.address;
         s_axil_arvalid = 1'b1;
       end
@@ -775,6 +808,7 @@ module xmc_tb;
     w_edge = 0;
     ar_edge = 0;
     response_edge = 0;
+    read_edge = 0;
     ready_wait = 0;
     delayed_channel = 0;
     poll_next = 0;

@@ -246,6 +246,11 @@ class Case:
         op = Op("both", start, address, data, state=state)
         return self._add(op, 2 * WINDOW_BUDGET if address >= WINDOW else 40)
 
+    def overlap(self, start, address, data, strobe=0xF, flags=STRICT):
+        """A register read, with a write to the same register presented as soon as the read is accepted."""
+        op = Op("overlap", start, address, data, strobe, flags=flags)
+        return self._add(op, 2 * REGISTER_BUDGET)
+
     def poll(self, start, address, value, mask, limit):
         op = Op("poll", start, address, value, mask=mask)
         op.end = limit
@@ -413,6 +418,9 @@ class Case:
         address = op.address & 0xFFFC
         if op.kind == "poll":
             return
+        if op.kind == "overlap":
+            self._run_overlap(op, registers, edge)
+            return
         if op.state not in ("reset", "any", "maybe") and not op.handshake_max:
             op.handshake_max = op.start + WRITE_HANDSHAKE
         window = address >= WINDOW
@@ -496,6 +504,18 @@ class Case:
             op.response = OKAY
             if op.expect is None:
                 op.expect = registers[address]
+
+    def _run_overlap(self, op, registers, edge):
+        address = op.address & 0xFFFC
+        if address not in REGISTERS or address == IRQ_EN or TX_TAP <= address < TX_TAP + 64:
+            raise CaseError(f"{self.name}: overlapped write at {edge} needs a plain register, not {address:#06x}")
+        op.expect = registers[address]
+        op.response = OKAY
+        mask, _ = REGISTERS[address]
+        merged = strobe_mask(op.strobe) & mask
+        registers[address] = (registers[address] & ~merged) | (op.data & merged)
+        if address in CORE_REGISTERS:
+            self.forbidden.append((edge, op.end + WRITE_REACH + 2, f"the overlapped write to {address:#06x} at {edge}"))
 
     # Status bits
 
@@ -675,7 +695,7 @@ class Case:
         if op.kind == "write":
             expect = op.data
             mask = op.strobe
-        if op.kind == "both":
+        if op.kind in ("both", "overlap"):
             mask = op.strobe
             alternative = expect
             expect = op.data
@@ -862,6 +882,13 @@ def window_case(lanes):
     case.write(edge, STATUS, 0xFFFFFFFF, 0xE)
     edge = case.next_axi()
     case.both(edge, NCO_FREQ, 0x00ABCDEF)
+    edge = case.next_axi()
+    case.note(edge, "writes presented while a read is open")
+    case.overlap(edge, NCO_FREQ, 0x00FEDCBA)
+    edge = case.next_axi()
+    case.overlap(edge, BLK_DELAY, 0x0000005A, flags=STRICT | SLOW_READY)
+    edge = case.next_axi()
+    case.read(edge, NCO_FREQ)
     edge = case.next_axi()
     case.write(edge, STATUS, 0xFFFFFFFF)
     edge = case.next_axi()
@@ -1304,7 +1331,16 @@ def resets_case(lanes):
     case.poll(case.next_axi(held_second + 8), STATUS, 0, 1 << SWEEP_BIT, held_second + 8 + SWEEP_MAX + STATUS_MARGIN)
     case.window_read(case.next_axi(), 0, 16 * 5 + 5)
     check_status(case, case.next_axi())
-    case.finish(max(case.axi_free, last) + 40)
+
+    # Window read presented while the core reset is low, accepted only after it
+    reset_read = max(case.axi_free, last) + 20
+    reset_read_release = case.core_reset(reset_read, 16)
+    case.note(reset_read, "window read presented during a core reset")
+    case.window_read(reg_edge(reset_read + 4), lanes - 1, 16 * 6 + 3, state="reset",
+                     end=reset_read_release + SWEEP_MAX + 60)
+    case.window_read(case.next_axi(), 0, 16 * 6 + 3)
+    check_status(case, case.next_axi())
+    case.finish(case.axi_free + 40)
     return case
 
 
@@ -1412,12 +1448,16 @@ def saturation_case(lanes):
     edge = case.next_axi(CASE_START + 1)
     big_taps = [word(32767, -32768), word(-32768, 32767), word(32767, 32767), word(-32768, -32768)] + \
         [random_word(rng) for _ in range(12)]
+    # Draw the small taps apart, which leaves the stimulus of the other segments as it was
+    tap_rng = random.Random(lanes)
+    small_taps = [random_word(tap_rng, 7) | 0x00020002 for _ in range(16)]
     segments = [
         ("full-scale leakage model, TX shift 0", big_taps, shifts(0, 0, 0, 0), 0, 0x7FFFFF, 1, 2, 3),
         ("large coefficients, estimate shift 0", LEAKAGE, shifts(15, 8, 0, 15), 15, 0x123456, 5, 3, 4),
         ("LMS step shift 0", big_taps[:8], shifts(12, 10, 12, 0), 4, 0xFFFFFF, 2, 1, 1),
         ("largest shifts", big_taps, shifts(31, 31, 31, 15), 1, 0x800000, 7, 7, 9),
         ("blocker shift 15, delay 0 of the blocker buffer", LEAKAGE, shifts(14, 12, 14, 2), 0, 0x400000, 3, 4, 0),
+        ("small leakage taps with every low bit, TX shift 6", small_taps, shifts(6, 11, 14, 6), 3, 0x2A0000, 1, 2, 1),
     ]
     frame_edge = max(edge, 320)
     for number, (text, taps, shift_word, blk_shift, nco, tx_delay, rx_delay, blk_delay) in enumerate(segments):
