@@ -8,6 +8,9 @@ set views_dir $::env(VIEWS_DIR)
 set netlist $::env(NETLIST)
 
 # Read the kit views and the netlist
+# Nothing is timed here, so the cells need no Liberty.
+suppress_message ORD 2011
+suppress_message PPL 70
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {

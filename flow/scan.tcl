@@ -22,7 +22,7 @@ set enable_net [$enable_port getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL" || ![string match *__sdf* [[$inst getMaster] getName]] && ![string match *__sedf* [[$inst getMaster] getName]]} {
+  if {$iterm eq "NULL" || ![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
     continue
   }
   if {[$iterm getNet] eq "NULL"} {

@@ -71,6 +71,7 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set slew_margin 20
 set cap_margin 20
 set tie_padding 1
+set tie_separation 5.0
 set setup_margin 0.0
 set hold_margin 0.03
 set max_wns_placed -0.61
