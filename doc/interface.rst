@@ -9,7 +9,9 @@ Ports
 -----
 
 Every input goes to a flop with no logic ahead of it, and every output comes
-from a flop. Edges are clock edges of the port's own clock.
+from a flop. The AXI valid and ready inputs are the exception: the register
+block's state machine reads them directly, because ``BVALID`` and ``RVALID``
+must fall at the edge of their own handshake. Edges are clock edges of the port's own clock.
 
 .. list-table::
    :header-rows: 1

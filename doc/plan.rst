@@ -485,6 +485,31 @@ counts it, without buffers and ties. ``LANES`` takes the value from 3 to 5
 whose count comes nearest 38,000 cells. The counts are recorded in the run
 table.
 
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Logic cells
+     - Registers
+     - Memories
+   * - 3
+     - 71,849
+     - 7,630
+     - 6
+   * - 4
+     - 83,001
+     - 9,007
+     - 7
+   * - 5
+     - 93,193
+     - 10,386
+     - 8
+
+Every count lies well above the estimate, because the arithmetic is mapped for
+speed, so ``LANES = 3`` (48 taps, six memories) comes nearest and is the
+design's value. The outline that 45% utilization gives for it is
+2601.76 x 1626.15 um (die), with a core of 2581.52 x 1596.64 um.
+
 Floorplan
 ---------
 
