@@ -25,7 +25,12 @@ foreach port {LO HI} {
 
 # Then fix slew, capacitance and fanout
 estimate_parasitics -placement
+
+# Release the scan enable for this step only, since repair skips a net that
+# case analysis holds and this one reaches every flop
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 

@@ -21,37 +21,40 @@ runs went side by side, each with 8 threads.
      - Place stage time
    * - 3
      - 2604.98 x 1628.10
-     - 46.06%
-     - -0.014 / -0.282
-     - +0.032
-     - 120,196
-     - 736,825
-     - 1,944 s
+     - 44.97%
+     - +0.119 / 0
+     - +0.029
+     - 120,685
+     - 737,190
+     - 1,964 s
    * - 4
      - 2784.84 x 1740.65
-     - 46.09%
-     - +0.017 / 0
-     - +0.026
-     - 138,150
-     - 864,063
-     - 2,727 s
+     - 45.00%
+     - +0.203 / 0
+     - +0.029
+     - 138,712
+     - 864,055
+     - 2,697 s
    * - 5
      - 2960.56 x 1850.46
-     - 45.92%
-     - -0.067 / -1.420
-     - +0.028
-     - 156,054
-     - 978,839
-     - 3,817 s
+     - 44.82%
+     - +0.056 / 0
+     - +0.030
+     - 156,637
+     - 977,944
+     - 3,870 s
+
+These are the last of three rounds. The scan enable is released from its case
+analysis for ``repair_design`` in these runs; in the first round repair
+skipped that net and 7,704 pins on it had slews up to 184 ns. The second round
+stopped after its reports on a mistyped command, which a script edited while
+it ran had taken in. Between 6 and 18 pins a run still exceed the 0.5 ns slew
+limit, by up to 0.12 ns. The floorplan check passed 55, 61 and 67 items on the
+three global placement databases.
 
 Every run placed all memories inside the core with no overlap, and
-``check_placement`` passed after detailed placement. The utilization column is
-the global placement report's figure, which counts the tap cells too; the
-floorplan derives the outline from the synthesized cells with scan flops and
-macros at 45%. All three place stages then stopped
-after their reports and databases on a mistyped command in a line added for
-the picture, so the run exit status was 1; the figures and the placement check
-had already been written.
+``check_placement`` passed after detailed placement. Utilization is counted
+without taps, as the specification counts it; taps add about 1.1 points.
 
 All three lane counts reach the placed-timing limit of -0.61 ns with margin,
 so timing does not argue against the sizing rule's choice of LANES = 3. Run

@@ -72,5 +72,10 @@ What is left
   north and south of the lane memories nearly empty. The update paths are
   meant to run round each memory in those bands, so placement density and the
   lanes' regions are the first things to look at before routing.
-- The place stage of this run printed one report with 20 violators at most
-  where the committed script prints the same report; the layout is the same.
+- This run read a version of the timing script that released ``scan_en``
+  from its case analysis for the whole place stage, so repair buffered the
+  scan enable net. Commit ``bed6089`` holds the scan enable at 0 throughout,
+  with which repair skips that net (slews up to 184 ns in a trial), and the
+  next commit releases it for ``repair_design`` only. The committed flow has
+  therefore not yet reproduced these figures; rerunning the place stage is
+  the first step of the next session.
