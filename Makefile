@@ -26,10 +26,20 @@ PDK_VIEWS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky1
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SETTINGS := flow/settings.tcl flow/names.tcl
 TIMING := flow/timing.tcl flow/rc.tcl flow/checks.tcl $(SDC)
+TREE := flow/settings_tree.tcl flow/clock.tcl
+ROUTE := flow/settings_route.tcl
+FINAL_INPUT ?= 5_route.odb
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+STREAM_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .DEFAULT_GOAL := help
-.PHONY: help test views synth floorplan pdn scan global_place place ci check-floorplan \
-  check-floorplan-fault early clean FORCE
+.PHONY: help test views synth floorplan pdn scan global_place place stitch cts_tree cts grt \
+  route final gds clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault utilization check-utilization-fault ci check-floorplan check-floorplan-fault early clean FORCE
 
 help:
 	@echo "Ebla-XMC flow"
@@ -41,6 +51,13 @@ help:
 	@echo "  make scan             scan flop replacement, $(B)/2_3_scan.odb"
 	@echo "  make global_place     global placement and its checks, $(B)/3_1_global_place.odb"
 	@echo "  make place            repair, detailed placement and timing repair, $(B)/3_place.odb"
+	@echo "  make stitch           scan chains by location, $(B)/3_3_stitch.odb"
+	@echo "  make cts_tree         clock trees and their balance, $(B)/4_1_cts.odb"
+	@echo "  make cts              timing repair on the built trees, $(B)/4_cts.odb"
+	@echo "  make grt              global routing, repair and antennas, $(B)/5_1_grt.odb"
+	@echo "  make route            detailed routing, antennas and fill, $(B)/5_route.odb"
+	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
+	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make test             model tests, generated cases, sign-off of lock, design, bench,"
 	@echo "                       coverage and mutants, then make ci"
 	@echo "  make ci               flow through global placement, floorplan check, early sign-off"
@@ -63,6 +80,13 @@ pdn: $(STAMPS)/pdn
 scan: $(STAMPS)/scan
 global_place: $(STAMPS)/global_place
 place: $(STAMPS)/place
+stitch: $(STAMPS)/stitch
+cts_tree: $(STAMPS)/cts_tree
+cts: $(STAMPS)/cts
+grt: $(STAMPS)/grt
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+gds: $(STAMPS)/gds
 
 $(VIEWS)/stamp: FORCE
 	@$(STAGE) views $@ $(VIEWS)/views.log \
@@ -107,8 +131,76 @@ $(STAMPS)/place: $(STAMPS)/global_place FORCE
 	  -o $(B)/3_place.odb \
 	  -- env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl
 
+$(STAMPS)/stitch: $(STAMPS)/place FORCE
+	@$(STAGE) stitch $@ $(B)/logs/3_3_stitch.log \
+	  -i flow/stitch.tcl $(foreach f,$(SETTINGS) $(TIMING),-i $(f)) -i $(STAMPS)/place \
+	  -o $(B)/3_3_stitch.odb -o $(B)/scan_chains.txt \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/stitch.tcl
+
+$(STAMPS)/cts_tree: $(STAMPS)/stitch FORCE
+	@$(STAGE) cts_tree $@ $(B)/logs/4_1_cts.log \
+	  -i flow/cts.tcl $(foreach f,$(SETTINGS) $(TREE) $(TIMING),-i $(f)) -i $(STAMPS)/stitch \
+	  -o $(B)/4_1_cts.odb \
+	  -- env $(FLOW_ENV) CTS_INPUT=3_3_stitch.odb $(OPENROAD) flow/cts.tcl
+
+$(STAMPS)/cts: $(STAMPS)/cts_tree FORCE
+	@$(STAGE) cts $@ $(B)/logs/4_2_cts_repair.log \
+	  -i flow/cts_repair.tcl $(foreach f,$(SETTINGS) $(TREE) $(TIMING),-i $(f)) -i $(STAMPS)/cts_tree \
+	  -o $(B)/4_cts.odb \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/cts_repair.tcl
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	@$(STAGE) grt $@ $(B)/logs/5_1_grt.log \
+	  -i flow/global_route.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/cts \
+	  -o $(B)/5_1_grt.odb \
+	  -- env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route.tcl
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	@$(STAGE) route $@ $(B)/logs/5_2_route.log \
+	  -i flow/detail_route.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/grt \
+	  -o $(B)/5_route.odb \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAGE) final $@ $(B)/logs/6_final.log \
+	  -i flow/final.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route -e FINAL_INPUT \
+	  -o $(B)/6_final.odb -o $(B)/6_final.def -o $(B)/6_final.v \
+	  -o $(B)/6_final_slow.spef -o $(B)/6_final_fast.spef -o $(B)/6_final_typ.spef \
+	  -- env $(FLOW_ENV) FINAL_INPUT=$(FINAL_INPUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl
+
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	@$(STAGE) gds $@ $(B)/logs/6_gds.log \
+	  -i scripts/stream_gds.py -i $(STAMPS)/final \
+	  -o $(B)/6_final.gds \
+	  -- klayout -b -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(B)/6_final.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=ebla_xmc -rd out=$(B)/6_final.gds
+
 # Checks
 DB ?= $(B)/3_1_global_place.odb
+CLOCK_DB ?= $(B)/6_final.odb
+CLOCK_FLAGS ?=
+ESTIMATE ?= 0
+
+clock-report:
+	python3 scripts/clock_report.py --db $(CLOCK_DB) --views $(VIEWS) --reports $(B)/reports --jobs 2 $(CLOCK_FLAGS)
+
+check-clock-fault: $(STAMPS)/final
+	env DB=$(CLOCK_DB) FAULT_DIR=$(B)/fault/clock ESTIMATE=$(ESTIMATE) $(OPENROAD) tests/clock/fault.tcl
+
+scan-shift: $(STAMPS)/final
+	python3 tests/scan/scan_shift.py --netlist $(B)/6_final.v --chains $(B)/scan_chains.txt --work $(B)/scan_shift
+
+check-scan-shift-fault: $(STAMPS)/final
+	python3 tests/scan/fault.py --netlist $(B)/6_final.v --chains $(B)/scan_chains.txt --work $(B)/fault/scan_shift --jobs 4
+
+check-stitch-fault: $(STAMPS)/place
+	env DB=$(B)/3_place.odb FAULT_DIR=$(B)/fault/stitch NUM_THREADS=4 $(OPENROAD) tests/scan/stitch_fault.tcl
+
+utilization:
+	env DB=$(DB) $(OPENROAD) scripts/utilization.tcl
+
+check-utilization-fault: $(STAMPS)/global_place
+	env DB=$(B)/3_1_global_place.odb FAULT_DIR=$(B)/fault/utilization $(OPENROAD) tests/utilization/fault.tcl
 
 check-floorplan:
 	env DB=$(DB) CHAINS=$(CHAINS) $(OPENROAD) scripts/check_floorplan.tcl

@@ -161,8 +161,14 @@ set code [catch {
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  item [expr {abs($utilization - 100.0 * $target_utilization) <= 0.5}] "utilization" \
-    "[format %.2f $utilization]% against [expr {100.0 * $target_utilization}]% ($physical taps left out)"
+  # The specification counts utilization before repair, so a stitched database
+  # after the place stage only reports it
+  set detail "[format %.2f $utilization]% against [expr {100.0 * $target_utilization}]% ($physical taps left out)"
+  if {$chains_expected} {
+    note "utilization" "$detail, judged on the global placement only"
+  } else {
+    item [expr {abs($utilization - 100.0 * $target_utilization) <= 0.5}] "utilization" $detail
+  }
 
   # Memories by role
   set macros {}

@@ -1,0 +1,61 @@
+# Global routing and repair
+
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/names.tcl
+source flow/checks.tcl
+
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(VIEWS_DIR)
+set_thread_count $::env(NUM_THREADS)
+read_db $build_dir/4_cts.odb
+source flow/timing.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, and stop on overflow
+pin_access
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage $build_dir/5_1_grt_before_repair.rpt grt
+
+# Repair on the routed estimates
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+
+# Protect the gates, macro inputs included, against antenna charge
+# The memory views that the flow reads give their inputs a gate area, so that
+# these nets are repaired too.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $build_dir/5_1_grt_antennas.rpt
+
+global_connect
+check_supplies $power_net $ground_net
+estimate_parasitics -global_routing
+report_stage $build_dir/5_1_grt.rpt grt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+write_guides $build_dir/5_1_route.guide
+write_db $build_dir/5_1_grt.odb
+
+# Layout picture with the routing congestion
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Heat Maps/Routing Congestion} $build_dir/5_1_grt.png

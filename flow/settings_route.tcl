@@ -1,0 +1,22 @@
+# Routing settings
+
+# Global routing
+# Capacity left to the router on each layer, less on met1 where the cell pins
+# and rails sit
+set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set route_congestion_iterations 100
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Detailed routing
+set route_end_iteration 64
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction rules for each corner
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules [dict create \
+  slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  fast $rcx_dir/rules.openrcx.sky130A.min.calibre \
+  typ $rcx_dir/rules.openrcx.sky130A.nom.calibre]
+set netlist_skip_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}
