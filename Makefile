@@ -39,7 +39,7 @@ STREAM_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc
 
 .DEFAULT_GOAL := help
 .PHONY: help test views synth floorplan pdn scan global_place place stitch cts_tree cts grt \
-  route final gds clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault utilization check-utilization-fault ci check-floorplan check-floorplan-fault early clean FORCE
+  route final gds handoff signoff clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault fourstate fourstate-fault idle-power idle-power-fault utilization check-utilization-fault ci check-floorplan check-floorplan-fault early clean FORCE
 
 help:
 	@echo "Ebla-XMC flow"
@@ -58,6 +58,8 @@ help:
 	@echo "  make route            detailed routing, antennas and fill, $(B)/5_route.odb"
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
+	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"
+	@echo "  make signoff          every stage, the sign-off command and the own checks"
 	@echo "  make test             model tests, generated cases, sign-off of lock, design, bench,"
 	@echo "                       coverage and mutants, then make ci"
 	@echo "  make ci               flow through global placement, floorplan check, early sign-off"
@@ -175,6 +177,17 @@ $(STAMPS)/gds: $(STAMPS)/final FORCE
 	  -- klayout -b -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(B)/6_final.def \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=ebla_xmc -rd out=$(B)/6_final.gds
 
+# Hand-off views, one session for each corner
+handoff: $(STAMPS)/gds
+	env $(FLOW_ENV) CORNER=slow $(OPENROAD) flow/handoff.tcl
+	env $(FLOW_ENV) CORNER=fast $(OPENROAD) flow/handoff.tcl
+
+# Full sign-off: every stage to GDS, the sign-off command, then the own checks
+signoff: $(STAMPS)/gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
+	  scripts/own_checks.sh || status=1; \
+	  exit $$status
+
 # Checks
 DB ?= $(B)/3_1_global_place.odb
 CLOCK_DB ?= $(B)/6_final.odb
@@ -195,6 +208,21 @@ check-scan-shift-fault: $(STAMPS)/final
 
 check-stitch-fault: $(STAMPS)/place
 	env DB=$(B)/3_place.odb FAULT_DIR=$(B)/fault/stitch NUM_THREADS=4 $(OPENROAD) tests/scan/stitch_fault.tcl
+
+fourstate: $(STAMPS)/final
+	tests/fourstate/run.sh $(B)/6_final.v $(B)/fourstate
+
+fourstate-fault: $(STAMPS)/final
+	tests/fourstate/fault.sh $(B)/6_final.v $(B)/fourstate_fault
+
+idle-power: $(STAMPS)/final
+	env NUM_THREADS=$(NUM_THREADS) VIEWS_DIR=$(VIEWS) scripts/idle_power.sh \
+	  --netlist $(B)/6_final.v --spef $(B)/6_final_typ.spef --out $(B)/idle_power
+
+# Run after idle-power, which leaves both dumps behind even when the ratio fails
+idle-power-fault:
+	env NUM_THREADS=$(NUM_THREADS) VIEWS_DIR=$(VIEWS) tests/power/fault.sh $(B)/idle_power \
+	  --netlist $(B)/6_final.v --spef $(B)/6_final_typ.spef
 
 utilization:
 	env DB=$(DB) $(OPENROAD) scripts/utilization.tcl
