@@ -555,6 +555,24 @@ The power grid has met1 rails and met4 straps of the block's own, joined to
 horizontal met5 straps that stand for the chip grid. The met5 straps are the
 supply pins and the feed points for IR analysis. Signals route on met1 to met4.
 
+Clock tree and scan chains
+--------------------------
+
+A clock buffer next to the ``clk`` pin drives a hub in the middle of the core,
+where the five unit clock gates and one trunk buffer for the free ``clk`` sinks
+stand side by side. Each gate drives a trunk buffer of its own, so a stopped
+unit loses every buffer of its subtree. The tree builder then makes one tree
+below each trunk and one from the ``reg_clk`` pin. Delay cells at the
+``reg_clk`` root and at the input of early leaf buffers bring every leaf's mean
+arrival to the free tree's, which is the latest. The memories' clock pins sit
+above their units' registers in the tree and take most of those delay cells.
+
+Scan chains are stitched after placement, by location. The ``clk`` flops form
+chains 0 to 8, each a vertical strip of the core ordered for short wire, and
+the ``reg_clk`` flops form chain 9. The design has no synchronizer, because
+both clocks come from one source, so any flop may end a chain. The stitch
+stage writes the chain order that the scan shift simulation checks.
+
 Budgets
 -------
 

@@ -22,8 +22,8 @@ foreach pattern $netlist_skip_cells {
 write_verilog -remove_cells [lsort -unique $skip] $build_dir/6_final.v
 
 # Extract each corner with its own rules
+define_process_corner -ext_model_index 0 X
 dict for {corner rules} $rcx_rules {
-  define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
   write_spef $build_dir/6_final_$corner.spef
 }

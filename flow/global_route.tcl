@@ -58,4 +58,4 @@ write_db $build_dir/5_1_grt.odb
 
 # Layout picture with the routing congestion
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Heat Maps/Routing Congestion} $build_dir/5_1_grt.png
+  -display_option [list "Heat Maps/Routing Congestion" true] $build_dir/5_1_grt.png
