@@ -28,7 +28,9 @@ SETTINGS := flow/settings.tcl flow/names.tcl
 TIMING := flow/timing.tcl flow/rc.tcl flow/checks.tcl $(SDC)
 TREE := flow/settings_tree.tcl flow/clock.tcl
 ROUTE := flow/settings_route.tcl
-FINAL_INPUT ?= 5_route.odb
+# The final stage takes the routed database, or the ECO's with FINAL_FROM=eco
+FINAL_FROM ?= route
+FINAL_INPUT := $(if $(filter eco,$(FINAL_FROM)),5_3_eco.odb,5_route.odb)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
@@ -39,7 +41,7 @@ STREAM_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc
 
 .DEFAULT_GOAL := help
 .PHONY: help test views synth floorplan pdn scan global_place place stitch cts_tree cts grt \
-  route final gds handoff signoff clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault fourstate fourstate-fault idle-power idle-power-fault utilization check-utilization-fault ci check-floorplan check-floorplan-fault early clean FORCE
+  route eco final gds handoff signoff clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault fourstate fourstate-fault idle-power idle-power-fault utilization check-utilization-fault ci check-floorplan check-floorplan-fault early clean FORCE
 
 help:
 	@echo "Ebla-XMC flow"
@@ -56,6 +58,7 @@ help:
 	@echo "  make cts              timing repair on the built trees, $(B)/4_cts.odb"
 	@echo "  make grt              global routing, repair and antennas, $(B)/5_1_grt.odb"
 	@echo "  make route            detailed routing, antennas and fill, $(B)/5_route.odb"
+	@echo "  make eco              timing repair on the routed database, $(B)/5_3_eco.odb"
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"
@@ -87,6 +90,7 @@ cts_tree: $(STAMPS)/cts_tree
 cts: $(STAMPS)/cts
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 gds: $(STAMPS)/gds
 
@@ -163,9 +167,15 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	  -o $(B)/5_route.odb \
 	  -- env $(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	@$(STAGE) eco $@ $(B)/logs/5_3_eco.log \
+	  -i flow/eco.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
+	  -o $(B)/5_3_eco.odb \
+	  -- env $(FLOW_ENV) $(OPENROAD) flow/eco.tcl
+
+$(STAMPS)/final: $(STAMPS)/$(FINAL_FROM) FORCE
 	@$(STAGE) final $@ $(B)/logs/6_final.log \
-	  -i flow/final.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route -e FINAL_INPUT \
+	  -i flow/final.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/$(FINAL_FROM) \
 	  -o $(B)/6_final.odb -o $(B)/6_final.def -o $(B)/6_final.v \
 	  -o $(B)/6_final_slow.spef -o $(B)/6_final_fast.spef -o $(B)/6_final_typ.spef \
 	  -- env $(FLOW_ENV) FINAL_INPUT=$(FINAL_INPUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl

@@ -19,10 +19,42 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, and stop on overflow
+# Sum the overflow in a congestion report and stop over the limit
+proc check_overflow {report_file limit} {
+  set overflow 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {overflow:\s*(\d+)} $line -> count]} {
+        incr overflow $count
+      }
+    }
+    close $report
+  }
+  if {$overflow > $limit} {
+    utl::error FLW 23 "Global routing left an overflow of $overflow, over the limit of $limit."
+  }
+  puts "grt: overflow $overflow, limit $limit"
+}
+
+# Take the tree builder's wide rules off the clock nets
+# With them, the router gave up one rule at a time and restarted its overflow
+# iterations each time, in the channel between the western lane memories where
+# the clock hub stands.
+set wide_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr wide_nets
+  }
+}
+puts "grt: default rules on $wide_nets clock nets"
+
+# Route, and stop on more overflow than detailed routing can take up
 pin_access
-global_route -congestion_iterations $route_congestion_iterations \
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
+check_overflow $build_dir/5_1_grt_congestion.rpt $route_overflow_limit
 estimate_parasitics -global_routing
 report_stage $build_dir/5_1_grt_before_repair.rpt grt
 
@@ -30,18 +62,20 @@ report_stage $build_dir/5_1_grt_before_repair.rpt grt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
+check_overflow $build_dir/5_1_grt_congestion_design.rpt $route_overflow_limit
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+check_overflow $build_dir/5_1_grt_congestion_timing.rpt $route_overflow_limit
 
 # Protect the gates, macro inputs included, against antenna charge
 # The memory views that the flow reads give their inputs a gate area, so that
 # these nets are repaired too.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $antenna_diode -iterations $antenna_grt_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $build_dir/5_1_grt_antennas.rpt
 

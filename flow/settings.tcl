@@ -62,7 +62,7 @@ set strap5_offset 13.6
 set scan_max_length 800
 
 # Placement
-set place_density 0.35
+set place_density 0.30
 # Timing-driven placement runs repair_design twice inside the placer, which
 # took over 20 minutes at 100,000 cells, so timing is left to the repair stage.
 set place_timing_driven 0

@@ -1,16 +1,26 @@
 # Routing settings
 
 # Global routing
-# Capacity left to the router on each layer, less on met1 where the cell pins
-# and rails sit
-set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
-set route_congestion_iterations 100
+# Capacity held back from the router on each layer, most on met1 where the cell
+# pins and rails sit. The channel between the two western lane memories is the
+# tightest place, with overflow in the horizontal layers at 0.45 and 0.2.
+set route_adjustments {met1 0.35 met2 0.30 met3 0.15 met4 0.10}
+set route_congestion_iterations 10
+
+# Overflow left to detailed routing, in gcell edges that are a track short
+# The placement after the tree and repair leaves about 1,500 of them round the
+# southern western lane memory, so detailed routing takes that for now and
+# its violations are listed.
+set route_overflow_limit 2500
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
+
+# One antenna round at global routing, since each reroutes the whole design
+set antenna_grt_iterations 1
 set antenna_ratio_margin 30
 
 # Detailed routing
-set route_end_iteration 64
+set route_end_iteration 30
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Extraction rules for each corner

@@ -57,3 +57,53 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 732,610
      - 003_placed_lanes3
+   * - Clock tree, stock structure and hub trials, placed database of bed6089
+     - 195418d
+     - clock tree (no repair)
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 004_clock_tree
+   * - Tree and repair at density 0.50
+     - 195418d
+     - clock tree and repair; global route stopped
+     - +0.075
+     - 0.000
+     - -0.002
+     - not cleared after 22 extra iterations
+     - not routed
+     - 769,284
+     - 005_placement_density
+   * - Placement at density 0.35 (``VARIANT=d35``)
+     - 2fa6a73
+     - detailed placement
+     - +0.150
+     - 0.000
+     - +0.027
+     - 16 (global placement, trend only)
+     - not routed
+     - 750,610
+     - 005_placement_density
+   * - Tree and repair at density 0.35
+     - 2fa6a73
+     - clock tree and repair
+     - +0.434
+     - 0.000
+     - +0.027
+     - not routed
+     - not routed
+     - 783,692
+     - 004_clock_tree
+   * - Global routing at density 0.35
+     - 2fa6a73 + adjustments 0.35/0.30/0.15/0.10
+     - global route and repair; stopped in antenna repair
+     - -1.338 (before repair)
+     - -15.038 (before repair)
+     - -0.274 (before repair)
+     - 991 after 10 iterations (1,524 after 40)
+     - 
+     - 783,692 before repair
+     - 006_global_route

@@ -3,6 +3,7 @@
 # Run with: klayout -b -zz -r scripts/stream_gds.py -rd tech=LYT -rd def=DEF
 #   -rd lefs="LEF ..." -rd gds="GDS ..." -rd top=NAME -rd out=GDS
 
+import os
 import sys
 
 import pya
@@ -14,7 +15,7 @@ def main():
     options = technology.load_layout_options
     # Give every LEF by its full path, since the technology's own paths count
     # from the DEF's folder and a missing LEF drops the vias with a warning only
-    options.lefdef_config.lef_files = lefs.split()
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
     options.lefdef_config.read_lef_with_def = False
 
     # Read the routed DEF with abstracts of every cell
