@@ -74,14 +74,14 @@ layout detail was wrong.
      - minor
      - Stage budget 9.2 ns, memory read 4 ns, and the placed check carries
        the skew budget as setup uncertainty.
-     - Placed timing of the trial netlist with the skew budget in the setup uncertainty (run table). Signed-off timing after the tree is still to come.
+     - Placed timing with the skew budget in the setup uncertainty (+0.150 ns), and timing after the built tree with placement parasitics (+0.434 ns at the slow corner, runs/004). Routed and signed-off timing are still to come.
    * - R9
      - Port 1 of the 256x32 macro spreads over three edges, so a read address
        register in the channel drives wires round the macro.
      - minor
      - Read address registers are split between the channel and the far band,
        and those nets count in the channel's track budget.
-     - Open: needs global and detailed routing of the lane channels.
+     - Open. Global routing of the whole design left overflow along the port-1 edge of the southern western lane memory and in the channel north of it (runs/006), so the track budget of that channel is not yet met. Detailed routing is still to come.
    * - D1
      - Entering bypass closed the lane gates with eleven writes a lane still
        in flight. A later window write opened the gate, the frozen writes

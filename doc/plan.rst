@@ -558,9 +558,9 @@ supply pins and the feed points for IR analysis. Signals route on met1 to met4.
 Clock tree and scan chains
 --------------------------
 
-A clock buffer next to the ``clk`` pin drives a hub in the middle of the core,
-where the five unit clock gates and one trunk buffer for the free ``clk`` sinks
-stand side by side. Each gate drives a trunk buffer of its own, so a stopped
+A clock buffer next to the ``clk`` pin drives a hub at mid height, just east
+of the channel between the western lane memories, where the five unit clock
+gates and one trunk buffer for the free ``clk`` sinks stand side by side. Each gate drives a trunk buffer of its own, so a stopped
 unit loses every buffer of its subtree. The tree builder then makes one tree
 below each trunk and one from the ``reg_clk`` pin. Delay cells at the
 ``reg_clk`` root and at the input of early leaf buffers bring every leaf's mean
