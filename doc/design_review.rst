@@ -3,11 +3,11 @@ Ebla-XMC design review
 
 The plan was reviewed before design work by reading it against the
 requirements, in passes over normal operation, limits with errors and mode
-changes, and budgets. A second reading of the plan added the cases D1 to D5.
-Each row gives the failing case as found on the plan, the fix now in the
-specification, and the test or run that covers it. Severity is serious where
-the block would compute a wrong result or hang, and minor where a budget or a
-layout detail was wrong.
+changes, and budgets. A second reading of the plan added the cases D1 to D5,
+and the idle power of the placed netlist added P1. Each row gives the failing
+case as found, the fix now in the specification, and the test or run that
+covers it. Severity is serious where the block would compute a wrong result
+or hang, and minor where a budget or a layout detail was wrong.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,21 @@ layout detail was wrong.
        and the constraints add that offset to setup and hold uncertainty on
        every path between the clocks.
      - Both mode constraints add 0.3 ns between the clocks. Hold at the fast corner after the tree is still to come.
+   * - P1
+     - In bypass the placed netlist drew 13.1 mW of standard-cell power
+       against 68.2 mW at full load (19.2%, limit 15%). The frame cycle
+       count still stepped the 16-way tap and window selection of the stopped
+       TX envelope and reference former, their select buffer trees and the
+       reference multiplier every cycle (about 4.3 mW). The flops of the
+       running units and the register block were clocked every cycle, though
+       most of them load once a frame or once a write (6.8 mW).
+     - minor
+     - The stopped units take a frame cycle count that stays at zero in bypass
+       frames. The frame copy, the blocker's frame registers, the subtractor's
+       result registers and the register file sit behind four more clock
+       gates near the root, each open in the cycles that load them and in
+       reset.
+     - Runs ``idle`` and ``workload`` of the idle power ratio: 8.8% on the
+       placed netlist and 10.8% after the built tree, both with placement
+       parasitics. Every bench run passes with the new gates. The ratio on the
+       final netlist is still to come.

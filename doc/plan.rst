@@ -460,6 +460,21 @@ counter, the subtractor and the register block always run, so the output
 latency is the same in both modes, and no sample is lost or repeated at a
 switch.
 
+Registers of these units that load in a few cycles only have clock gates of
+their own near the root as well, each open in those cycles and in reset:
+
+- the frame copy and gain queue of the frame counter, at a frame start
+- the local oscillator values, phase, shift decode, buffer output, mixed
+  residual, accumulators and estimate of the blocker extractor
+- the lane sum and result registers of the subtractor, in frame cycles 21
+  and 22
+- the registers and window command of the register block, while a transfer
+  executes
+
+The stopped units count frame cycles on a copy that stays at zero in bypass
+frames, so that their operand selection does not switch while their clocks are
+stopped.
+
 .. list-table::
    :header-rows: 1
 
@@ -508,7 +523,7 @@ table.
 Every count lies well above the estimate, because the arithmetic is mapped for
 speed, so ``LANES = 3`` (48 taps, six memories) comes nearest and is the
 design's value. The outline that 45% utilization gives for it is
-2601.76 x 1626.15 um (die), with a core of 2581.52 x 1596.64 um.
+2606.36 x 1628.95 um (die), with a core of 2586.12 x 1596.64 um.
 
 Floorplan
 ---------
@@ -559,10 +574,12 @@ Clock tree and scan chains
 --------------------------
 
 A clock buffer next to the ``clk`` pin drives a hub at mid height, just east
-of the channel between the western lane memories, where the five unit clock
-gates and one trunk buffer for the free ``clk`` sinks stand side by side. Each gate drives a trunk buffer of its own, so a stopped
-unit loses every buffer of its subtree. The tree builder then makes one tree
-below each trunk and one from the ``reg_clk`` pin. Delay cells at the
+of the channel between the western lane memories, where the eight clock gates
+on ``clk`` and one trunk buffer for the free ``clk`` sinks stand side by side.
+Each gate drives a trunk buffer of its own, so a stopped unit loses every
+buffer of its subtree. The tree builder then makes one tree below each trunk,
+one from the ``reg_clk`` pin and one below the register block's gate. Delay
+cells at the
 ``reg_clk`` root and at the input of early leaf buffers bring every leaf's mean
 arrival to the free tree's, which is the latest. The memories' clock pins sit
 above their units' registers in the tree and take most of those delay cells.

@@ -162,7 +162,17 @@ proc build_clock_top {} {
       lappend roots [[[$inst findITerm X] getNet] getName]
     }
   }
-  lappend roots [[[$block findBTerm reg_clk] getNet] getName]
+  set register_net [[$block findBTerm reg_clk] getNet]
+  lappend roots [$register_net getName]
+
+  # Give each clock gate on reg_clk a tree of its own below it
+  foreach iterm [$register_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      lappend clock_top_cells $inst
+      lappend roots [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
   return $roots
 }
 

@@ -88,6 +88,7 @@ module ebla_xmc #(
   logic        core_rst_next;
   logic        frame_go;
   logic [3:0]  frame_cycle;
+  logic [3:0]  unit_cycle;
   logic        frame_busy;
   logic [1:0]  frame_tag;
   logic        cancel;
@@ -134,6 +135,7 @@ module ebla_xmc #(
   ) u_regs (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -190,6 +192,7 @@ module ebla_xmc #(
   ) u_frame (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .rx_valid       (rx_valid),
     .agc_gain       (agc_gain),
     .tx_miss        (tx_miss),
@@ -217,6 +220,7 @@ module ebla_xmc #(
     .core_rst_next  (core_rst_next),
     .frame_go       (frame_go),
     .frame_cycle    (frame_cycle),
+    .unit_cycle     (unit_cycle),
     .frame_busy     (frame_busy),
     .frame_tag      (frame_tag),
     .cancel         (cancel),
@@ -258,6 +262,8 @@ module ebla_xmc #(
   );
 
   // TX envelope, its delay memory and model behind their own gate
+  // This unit and the reference former take unit_cycle as their frame cycle.
+  // It stays at zero in bypass frames, where their clocks are stopped.
   logic tx_clk;
 
   xmc_clock_gate u_cg_tx (
@@ -274,7 +280,7 @@ module ebla_xmc #(
     .tx_valid     (tx_valid),
     .tx_data      (tx_data),
     .frame_go     (frame_go),
-    .frame_cycle  (frame_cycle),
+    .frame_cycle  (unit_cycle),
     .frame_busy   (frame_busy),
     .cancel       (cancel),
     .cancel_start (cancel_start),
@@ -288,6 +294,7 @@ module ebla_xmc #(
 
   xmc_blocker u_blk (
     .clk         (clk),
+    .scan_en     (scan_en),
     .core_rst    (core_rst),
     .frame_go    (frame_go),
     .frame_cycle (frame_cycle),
@@ -315,7 +322,7 @@ module ebla_xmc #(
     .clk            (ref_clk),
     .core_rst       (core_rst),
     .frame_go       (frame_go),
-    .frame_cycle    (frame_cycle),
+    .frame_cycle    (unit_cycle),
     .frame_busy     (frame_busy),
     .cancel         (cancel),
     .cancel_start   (cancel_start),
@@ -372,6 +379,7 @@ module ebla_xmc #(
     .LANES (LANES)
   ) u_sub (
     .clk           (clk),
+    .scan_en       (scan_en),
     .core_rst      (core_rst),
     .core_rst_next (core_rst_next),
     .frame_go      (frame_go),

@@ -2,6 +2,7 @@
 
 module xmc_blocker (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        core_rst,
   input  logic        frame_go,
   input  logic [3:0]  frame_cycle,
@@ -45,6 +46,9 @@ module xmc_blocker (
   assign write_cycle = frame_busy && frame_cycle == 4'd5;
   assign cosine_cycle = frame_busy && frame_cycle == 4'd4;
   assign sine_cycle = frame_busy && frame_cycle == 4'd6;
+
+  // Registers that load once or twice a frame run on frame_clk, gated below
+  logic frame_clk;
 
   // Request the blocker buffer
   logic [7:0]  write_pointer;
@@ -93,6 +97,9 @@ module xmc_blocker (
     if (read_cycle) begin
       read_hit <= read_wanted;
     end
+  end
+
+  always_ff @(posedge frame_clk) begin
     if (capture_cycle) begin
       blocker <= read_hit ? mem_rdata : 32'd0;
     end
@@ -188,7 +195,7 @@ module xmc_blocker (
   assign lo_value = lo_index[7] ? -quarter_value : quarter_value;
   assign lo_negated = lo_index[7] ? quarter_value : -quarter_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (cosine_cycle) begin
       cosine <= lo_value;
     end
@@ -210,7 +217,7 @@ module xmc_blocker (
     .sum      (phase_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (core_rst) begin
       phase <= 24'd0;
     end else if (sine_cycle) begin
@@ -242,6 +249,20 @@ module xmc_blocker (
       assert (!(sine_cycle && step_run)) else $error("blocker steps of two frames overlap");
     end
   end
+
+  // Gate the frame register clock
+  logic step_load;
+  logic frame_clock_en;
+
+  assign step_load = step_run && (step == 4'd3 || step == 4'd5 || step == 4'd6 || step == 4'd10 || step == 4'd12);
+  assign frame_clock_en = core_rst || capture_cycle || cosine_cycle || sine_cycle || step_load;
+
+  xmc_clock_gate u_cg_frame (
+    .clk         (clk),
+    .enable      (frame_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
 
   // Select operands of the shared multiplier. A subtracted product takes the
   // negated sine, which cannot overflow because the table stops at 2047.
@@ -337,7 +358,7 @@ module xmc_blocker (
   // Hold the mixed-down residual
   logic [1:0][15:0] mixed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (step_run && step == 4'd3) begin
       mixed[1] <= mix_result;
     end
@@ -350,7 +371,7 @@ module xmc_blocker (
   logic [15:0] shift_select;
   logic [14:0] low_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (sine_cycle) begin
       shift_select <= 16'd1 << blk_shift;
       low_mask <= 15'((16'd1 << blk_shift) - 16'd1);
@@ -407,7 +428,7 @@ module xmc_blocker (
   end
 
   // Update the accumulators, one cycle from register to register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (core_rst) begin
       acc <= '0;
     end else if (step_run && step == 4'd6) begin
@@ -416,7 +437,7 @@ module xmc_blocker (
   end
 
   // Hold the mixed-up estimate for the next frame's write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (core_rst) begin
       estimate <= 32'd0;
     end else if (step_run && step == 4'd10) begin

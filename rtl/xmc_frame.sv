@@ -5,6 +5,7 @@ module xmc_frame #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   rx_valid,
   input  logic [3:0]             agc_gain,
   input  logic                   tx_miss,
@@ -38,6 +39,7 @@ module xmc_frame #(
   output logic                   core_rst_next,
   output logic                   frame_go,
   output logic [3:0]             frame_cycle,
+  output logic [3:0]             unit_cycle,
   output logic                   frame_busy,
   output logic [1:0]             frame_tag,
 
@@ -130,6 +132,30 @@ module xmc_frame #(
     end
   end
 
+  // Count frame cycles for the gated units. The count stays at zero in bypass
+  // frames, so that their operand selection does not switch while they are
+  // stopped.
+  always_ff @(posedge clk) begin
+    if (frame_go || core_rst) begin
+      unit_cycle <= 4'd0;
+    end else if (frame_busy && cancel) begin
+      unit_cycle <= frame_cycle + 4'd1;
+    end
+  end
+
+  // Gate the frame copy clock
+  logic start_clock_en;
+  logic start_clk;
+
+  assign start_clock_en = frame_go || core_rst;
+
+  xmc_clock_gate u_cg_start (
+    .clk         (clk),
+    .enable      (start_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
   // Gain queue, applied and pushed at the frame start
   logic [9:0] frame_number;
   logic [3:0][3:0] queue_gain;
@@ -195,7 +221,7 @@ module xmc_frame #(
 
   assign cancel_next = cfg_enable && !sweep;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (frame_go) begin
       frame_number <= number_next;
       queue_gain <= gain_next;
@@ -222,7 +248,7 @@ module xmc_frame #(
   assign frame_tag = frame_number[1:0];
 
   // Configuration copy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (frame_go) begin
       tx_delay <= cfg_tx_delay;
       rx_delay <= cfg_rx_delay;

@@ -5,6 +5,7 @@ module xmc_regs #(
 ) (
   input  logic               reg_clk,
   input  logic               reg_rst_n,
+  input  logic               scan_en,
 
   // AXI4-Lite slave
   input  logic [15:0]        s_axil_awaddr,
@@ -258,6 +259,19 @@ module xmc_regs #(
     end
   end
 
+  // Gate the register file clock
+  logic file_clock_en;
+  logic file_clk;
+
+  assign file_clock_en = reset || state == WriteExecute || state == ReadExecute;
+
+  xmc_clock_gate u_cg_file (
+    .clk         (reg_clk),
+    .enable      (file_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
   // Toggle the window command once per access
   always_ff @(posedge reg_clk) begin
     if (reset || st_core_reset) begin
@@ -267,7 +281,7 @@ module xmc_regs #(
     end
   end
 
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge file_clk) begin
     if (window_start) begin
       win_req_write <= state == WriteExecute;
       if (state == WriteExecute) begin
@@ -287,7 +301,7 @@ module xmc_regs #(
 
   assign byte_mask = {{8{wstrb_in[3]}}, {8{wstrb_in[2]}}, {8{wstrb_in[1]}}, {8{wstrb_in[0]}}};
 
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge file_clk) begin
     if (reset) begin
       cfg_enable <= 1'b0;
       cfg_adapt <= 1'b0;

@@ -4,6 +4,7 @@ module xmc_subtractor #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   core_rst,
   input  logic                   core_rst_next,
   input  logic                   frame_go,
@@ -183,11 +184,24 @@ module xmc_subtractor #(
     .sum      (total_q)
   );
 
+  // Gate the result clock
+  logic result_clock_en;
+  logic result_clk;
+
+  assign result_clock_en = tail[21] || tail[22] || core_rst;
+
+  xmc_clock_gate u_cg_result (
+    .clk         (clk),
+    .enable      (result_clock_en),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // Shift by the multiple of 8 in EST_SHIFT here, and by the rest in cycle 22
   logic [2:0] fine_shift_i;
   logic [2:0] fine_shift_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (tail[21]) begin
       fine_shift_i <= keep_shift_i[2:0];
       fine_shift_q <= keep_shift_q[2:0];
@@ -315,12 +329,15 @@ module xmc_subtractor #(
     end else begin
       out_valid <= tail[22] && !core_rst_next;
     end
+  end
+
+  always_ff @(posedge result_clk) begin
     if (tail[22] && !core_rst_next) begin
       out_data <= result;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (core_rst) begin
       error <= 32'd0;
     end else if (tail[22]) begin
@@ -329,7 +346,7 @@ module xmc_subtractor #(
   end
 
   // Frame tag of the error, for the lane assertions only
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (tail[22]) begin
       error_tag <= keep_tag;
     end
