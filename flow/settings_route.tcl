@@ -5,13 +5,12 @@
 # pins and rails sit. The channel between the two western lane memories is the
 # tightest place, with overflow in the horizontal layers at 0.45 and 0.2.
 set route_adjustments {met1 0.35 met2 0.30 met3 0.15 met4 0.10}
-set route_congestion_iterations 10
+set route_congestion_iterations 40
 
 # Overflow left to detailed routing, in gcell edges that are a track short
-# The placement after the tree and repair leaves about 1,500 of them round the
-# southern western lane memory, so detailed routing takes that for now and
-# its violations are listed.
-set route_overflow_limit 2500
+set route_overflow_limit 0
+
+# Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 
