@@ -72,10 +72,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
 check_overflow $build_dir/5_1_grt_congestion_timing.rpt $route_overflow_limit
 
-# Protect the gates, macro inputs included, against antenna charge
+# Report antennas on the guides, macro inputs included
 # The memory views that the flow reads give their inputs a gate area, so that
-# these nets are repaired too.
-repair_antennas $antenna_diode -iterations $antenna_grt_iterations -ratio_margin $antenna_ratio_margin
+# these nets count. Diodes go in after detailed routing, because 1,230 of them
+# here made the incremental route fail (GRT-0232).
 check_placement -verbose
 check_antennas -report_file $build_dir/5_1_grt_antennas.rpt
 

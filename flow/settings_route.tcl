@@ -14,8 +14,6 @@ set route_overflow_limit 0
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 
-# One antenna round at global routing, since each reroutes the whole design
-set antenna_grt_iterations 1
 set antenna_ratio_margin 30
 
 # Detailed routing

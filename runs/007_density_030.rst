@@ -39,3 +39,12 @@ on ``build/d30``), before the idle-power change of ``46efdec``.
 
 The stage now allows no overflow before detailed routing again, with up to 40
 extra iterations.
+
+Repair on the routed estimates then ran, and antenna repair inserted 1,230
+diodes, after which the incremental route stopped::
+
+   [INFO GRT-0015] Inserted 1230 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The global route stage now only reports antennas, and diodes go in after
+detailed routing, where each round reroutes only the nets that changed.
