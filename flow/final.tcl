@@ -13,10 +13,16 @@ read_db $build_dir/$::env(FINAL_INPUT)
 # Write the layout before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
+# Leave physical cells out of the netlist, found by their LEF since taps have
+# no Liberty view
 set skip {}
-foreach pattern $netlist_skip_cells {
-  foreach master [get_lib_cells */$pattern] {
-    lappend skip [get_name $master]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern $netlist_skip_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend skip [$master getName]
+      }
+    }
   }
 }
 write_verilog -remove_cells [lsort -unique $skip] $build_dir/6_final.v
