@@ -117,3 +117,13 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 
      - 800,791
      - 007_density_030
+   * - Global routing of the idle-power RTL
+     - 46efdec RTL, flow of d7b30b8
+     - global route and repair
+     - +0.004
+     - 0.000
+     - +0.031
+     - 0 after 18 iterations
+     - not routed
+     - 822,993
+     - 008_global_route_46efdec

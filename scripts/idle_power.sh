@@ -110,7 +110,9 @@ if [ -z "$idle_vcd" ]; then
     # Cut the dump at the end of the window, since the simulator writes on to the end of the run
     grep -m 1 -q '^\$timescale 1ps \$end' "$out/$run.full.vcd" || fail "$run dump is not in picoseconds"
     end_ps=$(awk -v t="$end_ns" 'BEGIN { printf "%.0f", t * 1000 }')
-    awk -v end="$end_ps" '/^#/ { if (substr($0, 2) + 0 > end) exit } { print }' "$out/$run.full.vcd" > "$out/$run.vcd"
+    # Drop the bench's real-valued variables too, which the timer's VCD reader
+    # can't parse and which drive no cell
+    awk -v end="$end_ps" '/^#/ { if (substr($0, 2) + 0 > end) exit } /^r/ { next } { print }' "$out/$run.full.vcd" > "$out/$run.vcd"
     rm -f "$out/$run.full.vcd"
     [ "$(grep '^#' "$out/$run.vcd" | tail -1)" = "#$end_ps" ] || fail "$run dump has no change at $end_ps ps"
     echo "idle_power: $run passed in $(( $(date +%s) - start )) s, dump $start_ns to $end_ns ns"
