@@ -8,6 +8,9 @@ else
 VARIANT ?= l$(LANES)
 endif
 NUM_THREADS ?= 8
+# Detailed routing runs at a thread count of its own, pinned, since its result
+# depends on it
+ROUTE_THREADS ?= 12
 BUILD ?= build
 B := $(BUILD)/$(VARIANT)
 VIEWS := $(BUILD)/views
@@ -165,7 +168,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	@$(STAGE) route $@ $(B)/logs/5_2_route.log \
 	  -i flow/detail_route.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/grt \
 	  -o $(B)/5_route.odb \
-	  -- env $(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl
+	  -- env $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAGE) eco $@ $(B)/logs/5_3_eco.log \

@@ -14,13 +14,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set top_layer [lindex [split $signal_layers -] 1]
-set bottom_layer [lindex [split $signal_layers -] 0]
 
 # Route with the guides of global routing
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_end_iteration -verbose 1
+write_db $build_dir/5_2_route_drt.odb
 
 # Repair antennas that the wires break, and route the diodes in
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
@@ -29,8 +27,8 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
   }
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $route_end_iteration -verbose 1
+  write_db $build_dir/5_2_route_antenna_$round.odb
 }
 
 # Fill the rows

@@ -13,8 +13,6 @@ source flow/timing.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set top_layer [lindex [split $signal_layers -] 1]
-set bottom_layer [lindex [split $signal_layers -] 0]
 
 # Time the routed wires at each corner with its own extraction rules
 define_process_corner -ext_model_index 0 X
@@ -78,7 +76,6 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 
 # Antennas on the rerouted nets, then fill
@@ -88,7 +85,6 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
   }
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $route_end_iteration -verbose 1
 }
 filler_placement $filler_cells
