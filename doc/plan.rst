@@ -573,16 +573,20 @@ supply pins and the feed points for IR analysis. Signals route on met1 to met4.
 Clock tree and scan chains
 --------------------------
 
-A clock buffer next to the ``clk`` pin drives a hub at mid height, just east
-of the channel between the western lane memories, where the eight clock gates
-on ``clk`` and one trunk buffer for the free ``clk`` sinks stand side by side.
-Each gate drives a trunk buffer of its own, so a stopped unit loses every
-buffer of its subtree. The tree builder then makes one tree below each trunk,
-one from the ``reg_clk`` pin and one below the register block's gate. Delay
-cells at the
-``reg_clk`` root and at the input of early leaf buffers bring every leaf's mean
-arrival to the free tree's, which is the latest. The memories' clock pins sit
-above their units' registers in the tree and take most of those delay cells.
+A clock buffer next to the ``clk`` pin and a repeater halfway drive a hub at
+mid height, just east of the channel between the western lane memories, where
+the eight clock gates on ``clk`` and one trunk buffer for the free ``clk``
+sinks stand side by side. Each gate drives a trunk buffer of its own, so a
+stopped unit loses every buffer of its subtree. The tree builder then makes one
+tree below each trunk, one from the ``reg_clk`` pin and one below the register
+block's gate. The memories' clock pins are taken off the roots while the
+builder runs, so that it does not split a root into a memory tree and a delayed
+register tree, and are then hung on the nearest register leaf of their own
+unit's tree. A clock buffer next to the ``reg_clk`` pin drives its tree, and
+delay cells between the pin and that buffer bring the latest ``reg_clk``
+arrival to the latest ``clk`` arrival. Delay cells at the input of early leaf
+buffers, from a ladder of four sizes, then raise each leaf's mean arrival to
+0.45 ns below the latest arrival, and no sink above it.
 
 Scan chains are stitched after placement, by location. The ``clk`` flops form
 chains 0 to 8, each a vertical strip of the core ordered for short wire, and

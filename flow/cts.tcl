@@ -20,10 +20,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 foreach pattern {*clkbuf* *clkinv*} {
   unset_dont_use [get_lib_cells */$pattern]
 }
-unset_dont_use [get_lib_cells */$clock_delay_cell]
+foreach {delay cell} $clock_delay_ladder {
+  unset_dont_use [get_lib_cells */$cell]
+}
 
 # Gates, trunks and root buffer at the hub
 set roots [build_clock_top]
+detach_memory_clocks $roots
 detailed_placement
 hold_clock_top
 
@@ -39,6 +42,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 swap_trunk_buffers
+attach_memory_clocks
 pull_into_core
 
 # Time against the built trees from here on
@@ -47,9 +51,10 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_balance $build_dir/4_1_cts_tree.rpt "tree as built"
 
-# Delay the register clock to the core clock's mean arrival
+# Delay the register clock to the core clock's latest arrival
 # Both clocks leave one source, and the register block exchanges data with the
 # core every cycle.
+set_leaf_target
 balance_register_clock
 estimate_parasitics -placement
 
@@ -60,7 +65,9 @@ report_clock_balance $build_dir/4_1_cts_tree.rpt "after balancing" -append
 foreach pattern {*clkbuf* *clkinv*} {
   set_dont_use [get_lib_cells */$pattern]
 }
-set_dont_use [get_lib_cells */$clock_delay_cell]
+foreach {delay cell} $clock_delay_ladder {
+  set_dont_use [get_lib_cells */$cell]
+}
 
 # Legalize, keeping the database for a look on failure
 if {[catch {detailed_placement} message]} {
