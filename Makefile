@@ -8,8 +8,8 @@ else
 VARIANT ?= l$(LANES)
 endif
 NUM_THREADS ?= 8
-# Detailed routing runs at a thread count of its own, pinned, since its result
-# depends on it
+# Detailed routing and the ECO run at a thread count of their own, pinned,
+# since the router's result depends on it
 ROUTE_THREADS ?= 12
 BUILD ?= build
 B := $(BUILD)/$(VARIANT)
@@ -17,6 +17,9 @@ VIEWS := $(BUILD)/views
 STAMPS := $(B)/stamps
 SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/ebla_xmc.toml
+# --record writes the run's figures to runs/signoff.csv, the reference of the
+# record check
+SIGNOFF_FLAGS ?=
 CHAINS ?= 0
 
 export LANES NUM_THREADS
@@ -31,8 +34,8 @@ SETTINGS := flow/settings.tcl flow/names.tcl
 TIMING := flow/timing.tcl flow/rc.tcl flow/checks.tcl $(SDC)
 TREE := flow/settings_tree.tcl flow/clock.tcl
 ROUTE := flow/settings_route.tcl
-# The final stage takes the routed database, or the ECO's with FINAL_FROM=eco
-FINAL_FROM ?= route
+# The final stage takes the ECO's database, or the routed one with FINAL_FROM=route
+FINAL_FROM ?= eco
 FINAL_INPUT := $(if $(filter eco,$(FINAL_FROM)),5_3_eco.odb,5_route.odb)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -172,9 +175,10 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAGE) eco $@ $(B)/logs/5_3_eco.log \
-	  -i flow/eco.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
+	  -i flow/eco.tcl -i flow/eco_extract.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
 	  -o $(B)/5_3_eco.odb \
-	  -- env $(FLOW_ENV) $(OPENROAD) flow/eco.tcl
+	  -- sh -c '$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_extract.tcl && \
+	  $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl'
 
 $(STAMPS)/final: $(STAMPS)/$(FINAL_FROM) FORCE
 	@$(STAGE) final $@ $(B)/logs/6_final.log \
@@ -196,8 +200,8 @@ handoff: $(STAMPS)/gds
 	env $(FLOW_ENV) CORNER=fast $(OPENROAD) flow/handoff.tcl
 
 # Full sign-off: every stage to GDS, the sign-off command, then the own checks
-signoff: $(STAMPS)/gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
+signoff: $(STAMPS)/gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  scripts/own_checks.sh || status=1; \
 	  exit $$status
 

@@ -16,7 +16,26 @@ foreach master $sram_masters {
   read_liberty $views_dir/${master}_$sram_corner.lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The view is timed without the SDC's port drivers, since write_timing_model
+# counts a driving cell into every arc; the chip's own drivers take their place
+set sdc [open $::env(SDC_FILE)]
+set text [read $sdc]
+close $sdc
+set lines {}
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    lappend lines $line
+  }
+}
+if {[llength $lines] != [llength [split $text "\n"]] - 1} {
+  error "handoff: expected one set_driving_cell line in $::env(SDC_FILE)"
+}
+set view_sdc $handoff_dir/view_$corner.sdc
+set sdc [open $view_sdc w]
+puts $sdc [join $lines "\n"]
+close $sdc
+read_sdc $view_sdc
+file delete $view_sdc
 read_spef $build_dir/6_final_$corner.spef
 
 # Timing view, and the abstract and netlist once

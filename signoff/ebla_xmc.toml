@@ -35,6 +35,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement, so the synthesized netlist leaves these ports unconnected"
 
+# AXI4-Lite responses are OKAY (00) or SLVERR (10), so bit 0 of each is 0, and
+# addresses are byte addresses of 32-bit registers whose bits 1:0 are ignored
+# (interface description, Registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32 bits wide at word addresses, and bits 1:0 of a byte address are ignored"
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,15 @@
+# Parasitics of the routed database for the ECO stage, in a session of its own
+# Extraction leaves wires that the router then refuses (DRT-1010, a wire that
+# is not orthogonal), so the ECO session reads these files and never extracts.
+
+source flow/settings.tcl
+source flow/settings_route.tcl
+
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+read_db $build_dir/5_route.odb
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast typ} {
+  extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
+  write_spef $build_dir/5_3_eco_$corner.spef
+}
