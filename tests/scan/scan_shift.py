@@ -131,9 +131,10 @@ def cell_models():
 def run(netlist, record, work, seed, timeout, quiet=False):
     """Simulate once; returns (chains, results by chain, log lines). Raises SetupError if it cannot run."""
     say = (lambda text: None) if quiet else (lambda text: print(text, flush=True))
-    work = Path(work)
+    # The tools run inside the work folder, so every path is made absolute
+    work = Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    netlist = Path(netlist)
+    netlist = Path(netlist).resolve()
     if not netlist.is_file():
         raise SetupError(f"netlist {netlist} not found")
     if len(MEMORY_MODELS) == 0:
