@@ -74,14 +74,14 @@ or hang, and minor where a budget or a layout detail was wrong.
      - minor
      - Stage budget 9.2 ns, memory read 4 ns, and the placed check carries
        the skew budget as setup uncertainty.
-     - Placed timing with the skew budget in the setup uncertainty (+0.150 ns), and timing after the built tree with placement parasitics (+0.434 ns at the slow corner, runs/004). Routed and signed-off timing are still to come.
+     - Placed timing with the skew budget in the setup uncertainty (+0.150 ns), and timing after the built tree with placement parasitics (+0.434 ns at the slow corner, runs/004). Covered by the first full pass (runs/010): the extracted layout misses setup by 0.180 ns before the ECO stage and 0.260 ns after it, on ``u_frame.frame_busy`` to the reference delay line through a chain of about twenty buffers across the die, and no stage or memory read path of the budgets is among the failing paths. The budgets stand; the miss is left to layout closure and stays open in the pending list.
    * - R9
      - Port 1 of the 256x32 macro spreads over three edges, so a read address
        register in the channel drives wires round the macro.
      - minor
      - Read address registers are split between the channel and the far band,
        and those nets count in the channel's track budget.
-     - Open. Global routing of the whole design left overflow along the port-1 edge of the southern western lane memory and in the channel north of it (runs/006), so the track budget of that channel is not yet met. Detailed routing is still to come.
+     - Covered by the first full pass (runs/007 to runs/010): at placement density 0.30 with the clock hub east of the channel, global routing had no overflow, and detailed routing and the ECO ended with no router violation; sign-off's ``routing``, ``drc`` and ``lvs`` pass on the final GDS. Closed.
    * - D1
      - Entering bypass closed the lane gates with eleven writes a lane still
        in flight. A later window write opened the gate, the frozen writes

@@ -525,6 +525,18 @@ speed, so ``LANES = 3`` (48 taps, six memories) comes nearest and is the
 design's value. The outline that 45% utilization gives for it is
 2606.36 x 1628.95 um (die), with a core of 2586.12 x 1596.64 um.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``46efdec``, the last RTL change (idle power,
+review row P1). The frozen netlist has 75,347 cells after synthesis, and at
+45% utilization its outline is 2606.36 x 1628.95 um (die), with a core of
+2586.12 x 1596.64 um (44.99% by the count above). The first full pass to GDS
+and sign-off on this RTL left timing, slew and clock-tree misses that come
+from the layout (the ECO stage, the clock wires and a long buffered fan-out)
+and called for no RTL change. From freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test.
+
 Floorplan
 ---------
 

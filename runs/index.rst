@@ -127,3 +127,33 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 822,993
      - 008_global_route_46efdec
+   * - Tree trials: memories off the roots, register root buffer, ladder
+     - 46efdec RTL, tree of cbbd071
+     - tree and its repair
+     - +0.161
+     - 0.000
+     - +0.021
+     - not routed
+     - not routed
+     - 804,348
+     - 009_clock_tree_memories
+   * - First full pass 1, tree of runs/008
+     - 46efdec RTL, flow of b20e5dc
+     - final views, GDS, sign-off without record
+     - -0.108
+     - -0.124
+     - -0.039
+     - 0
+     - 3 shorts from the router; sign-off drc passes
+     - see record
+     - 010_first_full_pass
+   * - First full pass 2, tree of runs/009, ECO stage
+     - 46efdec RTL, flow of 4d76ea8
+     - final views, GDS, hand-off, recorded sign-off
+     - -0.260
+     - -10.744
+     - -0.067 (ff), -0.070 (tt)
+     - 0
+     - 0 from the router; sign-off drc and lvs pass
+     - 824,548 after ECO repair
+     - 010_first_full_pass
