@@ -87,12 +87,26 @@ extraction at three corners. Two ECO attempts failed and were changed:
 The ECO does not converge. After repair it estimated +0.317 ns of setup slack,
 but the extracted layout reads -0.260 ns, 0.08 ns worse than before the ECO,
 and new electrical misses: ``wire11881``, a buf_1 that repair put on a 430 um
-wire, drives 185.9 fF and leaves a 3.4 ns edge at ``wire9665/A``. The likely
-cause, from these figures and not yet shown by a test, is that the repair
-times its new nets on estimates while the rest of the design keeps the
-extracted parasitics, so that new and resized cells are sized for wires that
-routing makes longer. The ECO needs a loop that extracts after each round and
-repairs only with extracted figures before it can close the misses.
+wire, drives 185.9 fF and leaves a 3.4 ns edge at ``wire9665/A``.
+
+Two probes on the routed database of this pass, each in its own session with
+the extracted parasitics of slow and fast, found the cause::
+
+   probe_spef: slow setup WNS -0.180 ns, TNS -0.688 ns, hold WNS 0.093 ns
+   probe_after_start_incremental: slow setup WNS -0.180 ns, TNS -0.688 ns, hold WNS 0.093 ns
+   probe_after_repair_design: slow setup WNS -0.087 ns, TNS -0.128 ns, hold WNS 0.093 ns
+
+   probe_spef: slow setup WNS -0.180 ns, TNS -0.688 ns, hold WNS 0.093 ns
+   probe_after_split: slow setup WNS 0.454 ns, TNS 0.000 ns, hold WNS -0.174 ns
+   probe_after_repair_design: slow setup WNS 0.317 ns, TNS 0.000 ns, hold WNS -0.174 ns
+
+The incremental global route keeps the extracted parasitics, and
+``repair_design`` alone improves the extracted setup slack to -0.087 ns. The
+split of the six clock nets, timed on estimates while every other net keeps
+its extracted values, moves the estimated clock arrivals by up to 0.6 ns, so
+that ``repair_timing`` found no setup violation (RSZ-0098) and the setup
+misses went unrepaired. The next ECO must split clock nets in a round of its
+own, extract, and only then repair timing, or leave the split out.
 
 Sign-off of pass 2
 ------------------
