@@ -100,13 +100,27 @@ the extracted parasitics of slow and fast, found the cause::
    probe_after_split: slow setup WNS 0.454 ns, TNS 0.000 ns, hold WNS -0.174 ns
    probe_after_repair_design: slow setup WNS 0.317 ns, TNS 0.000 ns, hold WNS -0.174 ns
 
-The incremental global route keeps the extracted parasitics, and
-``repair_design`` alone improves the extracted setup slack to -0.087 ns. The
-split of the six clock nets, timed on estimates while every other net keeps
-its extracted values, moves the estimated clock arrivals by up to 0.6 ns, so
-that ``repair_timing`` found no setup violation (RSZ-0098) and the setup
-misses went unrepaired. The next ECO must split clock nets in a round of its
-own, extract, and only then repair timing, or leave the split out.
+The incremental global route keeps the extracted parasitics. After
+``repair_design`` the timer, which then mixes extracted and estimated wires,
+reads -0.087 ns. The split of the six clock nets, timed on estimates while
+every other net keeps its extracted values, moves the estimated clock
+arrivals by up to 0.6 ns, so that ``repair_timing`` found no setup violation
+(RSZ-0098) and the setup misses went unrepaired.
+
+A trial ECO without the split (the same stage with ``split_slow_clock_nets``
+left out, run in a second checkout and not adopted) repaired setup and hold on
+its estimates, and the extracted layout came out far worse::
+
+   eco_repaired: slow setup WNS 0.004 ns, TNS 0.000 ns, hold WNS 0.288 ns
+   eco: done in 1632 s
+   final: slow setup WNS -0.948 ns, TNS -495.213 ns, hold WNS 0.275 ns
+   final: fast setup WNS 4.467 ns, TNS 0.000 ns, hold WNS 0.016 ns
+
+So the new and resized cells of a repair are sized on estimated wires that
+routing makes much longer, with or without the split. The next ECO must time
+its candidates on extracted wires: a round of repair, routing and extraction
+repeated until the extracted figures close, with the clock split in a round
+of its own.
 
 Sign-off of pass 2
 ------------------
