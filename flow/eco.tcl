@@ -58,108 +58,137 @@ foreach inst [$block getInsts] {
 }
 
 
-# Clock nets whose loads see an edge over the slew limit after routing
-# The tree's buffers are already the largest clock buffer, so a copy of the
-# driving buffer beside it, on the same input, takes half of the loads. That
-# keeps the number of stages, so the arrivals move little.
-proc split_slow_clock_nets {} {
-  global split_nets
-  set block [ord::get_db_block]
-  tee -quiet -variable slew_report {report_check_types -max_slew -violators -max_count 100000}
-  set nets {}
-  foreach line [split $slew_report "\n"] {
+# Repair by sizing alone
+# Every net here keeps its extracted wire. A buffer that repair inserts on a
+# routed net starts a new net that the timer sees with no wire at all, and
+# after routing such repairs read up to 0.9 ns worse than the timer had
+# estimated. A resized cell keeps its place and its nets, so the timer's
+# figure for it is the extracted one.
+
+# Drive strengths of each cell family that repair may use, smallest first
+proc family_sizes {master_name} {
+  global dont_use_cells
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> base size]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> n]} {
+        continue
+      }
+      set excluded 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded} {
+        lappend sizes [list $n $name]
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $sizes]
+}
+
+# Drivers of the nets whose pins are over their slew or capacitance limit
+proc electrical_violator_drivers {} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -max_count 100000}
+  set drivers [dict create]
+  set unfixable [dict create]
+  foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} {
+      dict set unfixable $pin_name port
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
+      dict set unfixable $pin_name port
       continue
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       continue
     }
-    dict set nets [$net getName] $net
-  }
-  set split_nets {}
-  dict for {name net} $nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set unfixable $pin_name clock
+      continue
+    }
     set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend loads $iterm
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      dict set unfixable $pin_name "no cell driver"
       continue
     }
-    set driver_master [[$driver getMaster] getName]
-    if {[string match *sdlclkp* $driver_master] || ([string match *clkbuf* $driver_master] && [llength $loads] < 2)} {
-      puts "eco: clock net $name over the slew limit is left as it is"
-    }
-    if {![string match *clkbuf* $driver_master] || [llength $loads] < 2} {
-      continue
-    }
+    dict set drivers [$driver getName] $driver
+  }
+  return [list $drivers $unfixable]
+}
 
-    # Halve the loads across the longer side of their box, and move the half
-    # whose middle is farther from the driver
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+# Size each such driver up one step at a time, until no pin is over its
+# limit or no driver can grow
+proc upsize_electrical_violators {max_passes} {
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    lassign [electrical_violator_drivers] drivers unfixable
+    set resized 0
+    set at_largest {}
+    dict for {name inst} $drivers {
+      set current [[$inst getMaster] getName]
+      set next ""
+      set found 0
+      foreach entry [family_sizes $current] {
+        if {$found} {
+          set next [lindex $entry 1]
+          break
+        }
+        if {[lindex $entry 1] eq $current} {
+          set found 1
+        }
+      }
+      if {$next eq ""} {
+        lappend at_largest $name
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+      incr resized
     }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set order {}
-    foreach iterm $loads {
-      lappend order [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
+    puts "eco: electrical pass $pass, [dict size $drivers] drivers of violating nets, $resized sized up, [llength $at_largest] at their largest, [dict size $unfixable] pins on clock nets, ports or macros"
+    if {$resized == 0} {
+      break
     }
-    set order [lsort -integer -index 1 $order]
-    set half [expr {[llength $order] / 2}]
-    set low [lrange $order 0 [expr {$half - 1}]]
-    set high [lrange $order $half end]
-    set driver_position [lindex [$driver getLocation] $axis]
-    set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] 1]
-    set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] 1]
-    set moved [expr {abs($low_middle - $driver_position) > abs($high_middle - $driver_position) ? $low : $high}]
-
-    # The copy stands beside the driver, so that both halves see the same
-    # input wire and arrive together; a copy at the moved loads was up to
-    # 1.1 ns earlier than the half left behind
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
-    lassign [$driver getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block "${name}_split"]
-    $new_net setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm X] connect $new_net
-    foreach entry $moved {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    lappend split_nets $net
-    puts "eco: clock net $name split, [llength $moved] of [llength $loads] loads on a copy of [$driver getName]"
+  }
+  foreach name $at_largest {
+    puts "eco: $name is at its largest size and its net is still over a limit"
+  }
+  dict for {pin why} $unfixable {
+    puts "eco: $pin over a limit, not sized ($why)"
   }
 }
 
-# Repair, with the fill out of the way
+# Setup margin of the sizing, for the change in wires when the resized cells'
+# nets are routed again
+set eco_setup_margin 0.05
+
 remove_fillers
 global_route -start_incremental
-split_slow_clock_nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+upsize_electrical_violators 4
+report_stage $build_dir/5_3_eco_electrical.rpt eco_electrical
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# Hold repair inserts delay cells next to the endpoints, on short new nets
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage $build_dir/5_3_eco_repaired.rpt eco_repaired
 report_typical eco_repaired
+report_check_types -max_slew -max_capacitance -violators -max_count 20
 
 # Legalize the new and resized cells around the locked rest
 set changed {}
@@ -190,9 +219,6 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
-}
-foreach net $split_nets {
-  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
