@@ -157,3 +157,23 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0 from the router; sign-off drc and lvs pass
      - 824,548 after ECO repair
      - 010_first_full_pass
+   * - Trial: clock nets on met3 and met4, tree of runs/009
+     - 46efdec RTL, flow of 27dcff6 with the clock layers changed
+     - first detailed route, extracted; stopped in the antenna round
+     - -0.275
+     - -2.283
+     - -0.043
+     - 0
+     - 0 after the first detailed route
+     - 819,032 at global route
+     - 011_clean_run_eco_sizing
+   * - Clean-checkout make signoff, ECO by sizing
+     - 46efdec RTL, flow of 9631e77, pending list of c4dac82
+     - final views, GDS, hand-off, recorded sign-off, own checks
+     - +0.026
+     - 0.000
+     - +0.017
+     - 0
+     - 0 from the router; sign-off drc and lvs pass
+     - 823,295 after ECO repair
+     - 011_clean_run_eco_sizing
