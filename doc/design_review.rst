@@ -74,7 +74,7 @@ or hang, and minor where a budget or a layout detail was wrong.
      - minor
      - Stage budget 9.2 ns, memory read 4 ns, and the placed check carries
        the skew budget as setup uncertainty.
-     - Placed timing with the skew budget in the setup uncertainty (+0.150 ns), and timing after the built tree with placement parasitics (+0.434 ns at the slow corner, runs/004). Covered by the first full pass (runs/010): the extracted layout misses setup by 0.180 ns before the ECO stage and 0.260 ns after it, on ``u_frame.frame_busy`` to the reference delay line through a chain of about twenty buffers across the die, and no stage or memory read path of the budgets is among the failing paths. The budgets stand; the miss is left to layout closure and stays open in the pending list.
+     - Placed timing with the skew budget in the setup uncertainty (+0.150 ns), and timing after the built tree with placement parasitics (+0.434 ns at the slow corner, runs/004). Covered by the first full pass (runs/010): the extracted layout misses setup by 0.180 ns before the ECO stage and 0.260 ns after it, on ``u_frame.frame_busy`` to the reference delay line through a chain of about twenty buffers across the die, and no stage or memory read path of the budgets is among the failing paths. The budgets stand. The clean-checkout run (runs/011), whose ECO sizes cells on the extracted wires, meets setup with +0.026 ns at the slow corner and hold at every corner, so the budgets hold at sign-off. Closed.
    * - R9
      - Port 1 of the 256x32 macro spreads over three edges, so a read address
        register in the channel drives wires round the macro.

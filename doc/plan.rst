@@ -534,7 +534,9 @@ review row P1). The frozen netlist has 75,347 cells after synthesis, and at
 2586.12 x 1596.64 um (44.99% by the count above). The first full pass to GDS
 and sign-off on this RTL left timing, slew and clock-tree misses that come
 from the layout (the ECO stage, the clock wires and a long buffered fan-out)
-and called for no RTL change. From freeze on, an RTL change needs a reason
+and called for no RTL change. The clean-checkout run of the same RTL
+(runs/011) meets timing at every corner with an ECO that sizes cells; its
+slew and clock-tree misses come from the clock tree. From freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test.
 
 Floorplan

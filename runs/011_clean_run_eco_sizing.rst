@@ -226,3 +226,39 @@ The pending rows were then brought to these figures and the slack row taken
 out (``c4dac82``), and ``make signoff SIGNOFF_FLAGS=--record`` was run again
 in the same clone: every stage was up to date, and the hand-off views, the
 sign-off command and the own checks ran again.
+
+Sign-off of record (``c4dac82``, same clone, 8 cores)::
+
+   OPEN  electrical   9 of 19 items passed, 193 s
+   PASS  slack        36 of 36 items passed, 196 s
+   OPEN  clocks       13 of 16 items passed, 344 s
+   PASS  lvs          11 of 11 items passed, 784 s
+   PASS  drc          3 of 3 items passed, 1378 s
+   SIGNOFF OPEN ebla_xmc (not signed off): 26 passed; open: clocks, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Passed: antenna, bench, constrained, corners, coverage (100% of lines, 99.8%
+of branches), crossings, design, drc, equiv, exceptions, gatesim, goals, grid,
+ir (1.10 mV on VPWR, 0.99 mV on VGND), lvs, macros, mutants, parasitics,
+placement, power (119.7 mW), routing, rtl, sdc, size, slack, structure. The
+figures went to ``runs/signoff.csv``. ``lock`` is not applicable in the clone,
+which has no lock folder beside it; the checkout of record keeps its copy
+equal to the lock.
+
+Trial: the ECO by sizing on the met3 and met4 clock routing
+-----------------------------------------------------------
+
+The ECO script of ``9631e77`` on the trial's first detailed route above (no
+antenna repair yet), timed on its extraction, in a scratch folder on 4
+threads::
+
+   [INFO RSZ-0051] Resized 12 instances: 12 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   eco_repaired: slow setup WNS 0.067 ns, TNS 0.000 ns, hold WNS 0.139 ns
+   eco_repaired: fast setup WNS 3.409 ns, TNS 0.000 ns, hold WNS 0.030 ns
+   eco_repaired: typ setup WNS 2.887 ns, hold WNS 0.061 ns
+   eco: 75 new or resized cells
+
+The own checks of that run ended ``own: every check passed or is pending``
+(41 minutes for hand-off views, sign-off and own checks together), with the
+same clock report and idle-power figures as the first.
