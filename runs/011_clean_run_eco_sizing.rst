@@ -219,8 +219,13 @@ check passed or is pending``:
 
 The floorplan fault case wrote a file named ``&1`` into the work folder:
 ``exec ... 2>&1`` is not a Tcl redirection, so the check's stderr went to
-that file. Its verdict did not depend on stderr; ``78332e5`` joins stderr to
-the output with ``2>@1``.
+that file. Its verdict did not depend on stderr; the case now passes the
+check's stderr through to its own (``2>@stderr``) and reads only its stdout.
+In that stdout, the floorplan check's line for the routing layer settings
+comes out garbled in some runs (``PASS routing layer settings: signals
+met1-met4, clocks met1-mlocks met1-met4`` in 8 of 15 logs kept here), while
+the item's verdict, computed from the settings themselves, passes; the cause
+of the garbling was not found.
 
 The pending rows were then brought to these figures and the slack row taken
 out (``c4dac82``), and ``make signoff SIGNOFF_FLAGS=--record`` was run again

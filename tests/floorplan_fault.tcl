@@ -33,7 +33,7 @@ puts "floorplan_fault: moved rx_valid to the west edge at y = $y um"
 write_db $fault_db
 
 # The check must fail, and on exactly these items
-set status [catch {exec env DB=$fault_db CHAINS=0 openroad -no_init -exit scripts/check_floorplan.tcl 2>@1} output]
+set status [catch {exec env DB=$fault_db CHAINS=0 openroad -no_init -exit scripts/check_floorplan.tcl 2>@stderr} output]
 set code 0
 if {$status && [lindex $::errorCode 0] eq "CHILDSTATUS"} {
   set code [lindex $::errorCode 2]
