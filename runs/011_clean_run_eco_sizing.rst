@@ -19,15 +19,18 @@ met3 and met4 (0.232 ohm/um at the slow corner); 83% of the routed clock wire
 lies on met1 and met2 (1.66 ohm/um). One net shows the gap:
 ``clknet_3_4_0_clk_free10789``, a clkbuf_16 driving eight leaf buffers over a
 box of 1,057 um half-perimeter, has 2,461 um of wire after routing, 1,619 um
-of it on met1 and met2, and reads 0.449 pF and 2,014 ohm in extraction; its
-far leaves see a 1.06 to 1.47 ns edge at the slow corner.
+of it on met1 and met2, and reads 0.433 pF and 3,270 ohm (the sum of its
+resistors) in extraction at the slow corner; its far leaves see a 1.47 ns
+edge there in the final layout of the clean-checkout run below. In the trial
+below, on met3 and met4, the same net had 2,397 um of wire, 767 um of it
+still on met1 and met2, 0.449 pF and 2,014 ohm, and a 1.06 ns edge.
 
 Trial: clock nets on met3 and met4 (not adopted)
 ------------------------------------------------
 
-``set clock_layers met3-met4`` in the routing settings (``set_routing_layers -clock``), from the cached tree
-of runs/010, in a second checkout (global route on 4 threads, detailed route
-on 6)::
+``set clock_layers met3-met4`` in the routing settings (passed to
+``set_routing_layers -clock``), from the cached tree of runs/010, in a second
+checkout (global route on 4 threads, detailed route on 6)::
 
    grt: overflow 0, limit 0
    grt: slow setup WNS 0.002 ns, TNS 0.000 ns, hold WNS 0.271 ns
@@ -128,8 +131,10 @@ extraction, without routing::
 The clock nets over the slew limit are left as they are: their drivers are
 already clkbuf_16. A first full run of the stage in a scratch folder routed
 its 130 nets with no violation and stopped at its last lines with
-``invalid command name "check_plr/5_3_eco_drc.rpt"``: the script had been
-edited while that session was reading it. The clean-checkout run below is
+``invalid command name "check_plr/5_3_eco_drc.rpt"``. The script had been
+edited while that session ran, and the garbled command is a mix of two of its
+lines, so the likely cause is that the session read the changed file; it was
+not run again. The clean-checkout run below is
 the stage's first complete run.
 
 Clean-checkout run
