@@ -274,6 +274,6 @@ The own checks of that run ended ``own: every check passed or is pending``
 same clock report and idle-power figures as the first.
 
 The trial's route had no antenna repair yet, so the stage's antenna rounds
-had 370 nets to mend, then 20; after about 90 minutes on 4 threads the
+had 370 nets to mend, then 20; with the stage about 90 minutes in, on 4 threads, the
 second round's router still had 493 violations, and the trial was stopped
 there. Its extracted figures after the ECO were not measured.
