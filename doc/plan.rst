@@ -571,8 +571,8 @@ floorplan follows the data flow from west to east.
    * - Central channel
      - Reference former and its delay line among the lanes, then the lane sum
        and subtractor at the east end, beside the output pins
-   * - South, middle
-     - Register block, beside the AXI pins and the clock ports
+   * - West, between the blocker and TX memories
+     - Register block, beside the TX column that reads its TX model taps
 
 Each lane's multiply-accumulate sits in the channel beside its memory's read
 edge. Its update path runs round the memory to port 0 on the far edge, with a
@@ -618,12 +618,19 @@ registers are then moved next to their memory pins and held there.
    * - Reference former
      - ``u_ref``
      - a block 590 um by 376 um below the subtractor
-The register block, the frame controller and the remaining control
-registers have no region. The register block's registers still form one
-placement group for the clock tree. Packed into the band below lane 1's
-memory by the AXI pins, the register block's nets, among them the 512 TX
-model taps that run to the TX envelope, overflowed global routing round that
-memory.
+   * - Register block
+     - ``u_regs``
+     - the gap east of the blocker memory and south of the TX memory, west of
+       the TX column (520 to 713, 610 to 1175)
+
+The frame controller and the remaining control registers have no region.
+The register block's nets are mostly the 512 TX model taps, read by the TX
+envelope's tap select, so it sits beside the TX column rather than by the
+AXI pins, whose 140 nets are on the 24.4 ns register clock. Packed into the
+band below lane 1's memory by the AXI pins, its nets overflowed global
+routing round that memory; left free, it filled the west mouth of the central
+channel, where the TX column's traffic to the lanes enters, and that
+overflowed.
 
 The power grid has met1 rails and met4 straps of the block's own, joined to
 horizontal met5 straps that stand for the chip grid. The met5 straps are the
