@@ -51,6 +51,7 @@ $(REVB_STAMPS)/gds: $(REVB_STAMPS)/final FORCE
 # flow/handoff.tcl copies rev A's functional SDC, so rev B's replaces it.
 revb-handoff: $(REVB_STAMPS)/gds
 	env $(REVB_ENV) CORNER=slow $(OPENROAD) flow/handoff.tcl
+	env $(REVB_ENV) CORNER=typ $(OPENROAD) flow/handoff.tcl
 	env $(REVB_ENV) CORNER=fast $(OPENROAD) flow/handoff.tcl
 	cp $(REVB_SDC) $(REVB)/handoff/ebla_xmc_func.sdc
 
