@@ -272,7 +272,8 @@ foreach inst $changed {
     lappend held $inst
   }
 }
-detailed_placement
+# A buffer over a memory can be 340 um from the nearest row
+detailed_placement -max_displacement {600 300}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
     $inst setPlacementStatus PLACED

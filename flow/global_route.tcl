@@ -57,17 +57,34 @@ check_overflow $build_dir/5_1_grt_congestion.rpt $route_overflow_limit
 estimate_parasitics -global_routing
 report_stage $build_dir/5_1_grt_before_repair.rpt grt
 
+# Legalize with the held registers released, over a wider window than the
+# legalizer's own, since repair on routed wires puts some buffers over a memory,
+# up to 340 um from the nearest row (DPL-0036 with the default window)
+proc legalize_wide {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {600 300}
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Repair on the routed estimates
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 global_route -start_incremental
-legalize
+legalize_wide
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
 check_overflow $build_dir/5_1_grt_congestion_design.rpt $route_overflow_limit
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
-legalize
+legalize_wide
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
 check_overflow $build_dir/5_1_grt_congestion_timing.rpt $route_overflow_limit
 
