@@ -341,3 +341,172 @@ What is still open for survivor 97:
   fails there as undecided.
 - The sign-off command cannot take a project proof, so survivor 97 still
   counts as a survivor in its figures.
+
+Survivor 95 with invariants of each side
+----------------------------------------
+
+The two clock enable jobs were reworked for survivor 95. Three faults of the
+earlier jobs came up first, and one of them made ``frame_units`` unprovable
+as it stood.
+
+The lane memories can fall one write behind
+    A core reset that coincides with a cancel frame start leaves ``cancel``
+    set through the 256-cycle sweep. If no sample arrives during the sweep,
+    the sweep ends in a gap, and its last write (address 255, data 0) is still
+    in the wrapper flops when the lane clocks stop. The original performs it
+    at its next edge in the gap, the mutant only at the next edge of its lane
+    clock. A simulation of the ``frame_units`` sides (``yosys sim``, rst_n
+    high, rx_valid only in the first cycle, cfg_enable high, every other input
+    zero, 600 cycles) shows the original side of lane 0 recording the write
+    of address 255 in cycle 259 and the mutant side recording none, so the
+    old compare of ``access0`` and ``record0`` fails there. No port sees it:
+    the waiting write is taken by the macro at the first edge of the lane
+    clock, and a read request reaches the macro one edge after it is made, so
+    every read comes after that write on both sides. By this reasoning no
+    testbench case can kill the mutant this way.
+The helpers of ``frame_tx`` never reached its proof
+    ``chformal -remove t:$check a:src=*_miter.sv* %d`` keeps only checks whose
+    source is a miter file. Checks written through a macro carry no source
+    attribute, so ``TX_SETTLED`` and ``TX_EQUAL`` were removed: the earlier
+    ``frame_tx`` model holds 8 assertions, the three compares, the
+    accumulator helper and the four memory compares. ``blocker_miter.sv`` has
+    the same fault: ``blocker_proof`` holds 3 assertions, and its 33
+    ``BLOCKER_EQUAL`` helpers are gone. That job is not changed here.
+The clock gate model could split the gate from the frame control
+    ``clk2fflogic`` rewrites the latch of a clock gate into a flop that takes
+    its enable at the falling clock edge. The enable of the unit gates
+    depends on ``cfg_enable`` without a flop, and the inputs are free in every
+    step, so the gate could open for one value of ``cfg_enable`` while the
+    frame control took a frame start with the other. The jobs now run
+    ``clk2fflogic -nopeepopt``, which keeps the latch open while the clock is
+    low. This was found by reading the rewrite, not by a failing run.
+
+Each job now has three tasks besides ``bad``, and ``prove.sh`` runs them in
+turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it checks
+     - Engine
+   * - ``lemma``
+     - the helper invariants of each side (``frame_tx_side.sv``,
+       ``frame_units_side.sv``), with the compares between the sides removed
+     - ``smtbmc yices``, k-induction of depth 3
+   * - ``model``
+     - builds the miter with those invariants as assumptions; the 1-step BMC
+       only writes the AIG
+     - ``abc bmc3``
+   * - equivalence
+     - the compares and the invariants between the sides, on the AIG of
+       ``model``
+     - ``yosys-abc``: ``scorr -c; fold; orpos; pdr``, run by ``prove.sh``
+       itself, because the SBY engine folds the constraints before any of its
+       own commands
+
+The invariants of a side tie every valid bit of the TX, lane and memory pin
+pipelines to the frame cycle, the drain count or the sweep address, so that a
+pipeline is empty wherever the two unit clocks can differ. The invariants
+between the sides compare the frame copies, each register that only loads
+for a valid tap, the stages under their valid bits, the reference line where
+it is valid, and the clock gate latches, of which the original's may hold
+the enable alone only in a gap. Because the invariants of each side are proven
+by ``lemma`` on the same sides and the same free inputs, assuming them in the
+equivalence run is sound.
+
+The lane stand-in of ``frame_units`` is now ``macro_stand_in_counted.sv``.
+Port 0 counts its accesses in two bits, and a read records that count. The
+miter requires the mutant to trail the original by at most one write, the
+same writes in the same order, and the same reads with the same count, which
+keeps the two real memories equal at every read. The TX stand-in is
+unchanged.
+
+Runs on one process each, at most three at a time, in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Result
+     - Time
+   * - ``frame_tx`` ``lemma``
+     - PASS, k-induction, 46 invariants
+     - 6 s
+   * - ``frame_units`` ``lemma``
+     - PASS, k-induction, 128 invariants
+     - under 1 minute
+   * - ``frame_tx`` equivalence
+     - undecided: ``scorr -c`` left 3,728 of 7,406 latches, and ``pdr``
+       was in frame 17 after 1,118 s when the run's 1,300 s limit stopped it
+     - 22 minutes
+   * - ``frame_units`` equivalence
+     - undecided: ``scorr -c`` left 16,314 of 19,630 latches, and ``pdr``
+       had finished frame 1 when the run's 1,500 s limit stopped it
+     - 25 minutes
+   * - ``frame_tx`` ``bad``
+     - FAIL as expected, memory access compares at step 10
+     - about 4 minutes
+   * - ``frame_units`` ``bad``
+     - FAIL as expected, ``lane_win_rdata`` compare in frame 5
+     - 38 s
+
+Lines from the logs::
+
+   lemma_tx: summary: successful proof by k-induction.
+   lemma_units: summary: successful proof by k-induction.
+   bad_tx: summary:   failed assertion frame_tx_miter._witness_.assert_8148 at frame_tx_miter.sv:221.5-221.113 step 10
+   bad_units: engine_0: Output 1 of miter "model/design_aiger" was asserted in frame 5.
+    17 : ... 505 287 272 178 343 288 384 342 217 213 171 133 45 15 5144      1  2068   1118.49 sec
+   cons_units/model/design_aiger : i/o = 8060/  427(c=134)  lat =16314  and = 132405  lev =134
+   prove: frame_tx equivalence: Reached timeout (120 seconds) in frame 11.
+   prove: frame_tx equivalence FAIL (no proof), see .../frame_tx_equivalence.log
+   prove: frame_tx bad PASS, the control fails as expected
+
+The first of these is the last frame line of the ``frame_tx`` equivalence
+run, the second the size of ``frame_units`` after ``scorr -c``. The last
+three come from one run of ``prove.sh frame_tx`` with a
+120 s limit, which checked the script from ``lemma`` to ``bad``. The two
+long equivalence runs were made by hand with the same ABC commands, without
+``orpos``.
+
+On the way there, these runs failed or stayed open:
+
+- SBY ``abc pdr`` on the ``frame_tx`` miter with every invariant asserted
+  proved 112 of 148 properties in 327 s of PDR and then made no progress on
+  the frame queue and the TX output registers. It ran on an earlier cut of
+  the invariants and was stopped.
+- ``smtbmc yices`` k-induction of the whole miter at depth 3 stayed in its
+  first induction step for more than 10 minutes on ``frame_tx``. On
+  ``frame_units`` it passed two steps in 9 minutes and was stopped 5 minutes
+  into the third. A run at depth 2 with the invariants of each side assumed
+  was stopped after 3 minutes in its first step. The solver probably meets
+  the two copies of every product tree there, which ``scorr`` merges in ABC.
+- ABC ``ind -F 3`` after ``scorr -c`` ends undecided on ``frame_tx`` in under
+  a second, so the invariants between the sides are not 3-inductive. The
+  failing state was not read back, because the register names do not survive
+  ``scorr``. The same command without ``scorr`` did not end in 15 minutes.
+
+What is open for survivor 95:
+
+- Survivor 95 is still not proven. The invariants of each side are proven,
+  but the equivalence of the two sides stays undecided in both jobs, so
+  ``make mutant-proofs`` still fails on ``frame_tx`` and ``frame_units``.
+  Each equivalence run has a limit of 900 s (``EQUIVALENCE_TIME``), which
+  keeps the whole target at an estimated 72 minutes on one process.
+- The quick failure of ``ind -F 3`` points to an invariant between the sides
+  that is still missing. The next step is to read back that failing state,
+  for example with a ``smtbmc`` induction of the ``model`` task, which needs
+  more than the 10 minutes it was given here, and add what it shows.
+- The relaxed port 0 compare of ``frame_units`` and the lane invariants
+  around the last sweep write are new and have only been checked by the
+  ``lemma`` task. No control has been run that breaks the write order alone,
+  so the compare is not yet seen to fail on a bad input of its own.
+- The equivalence runs after ``lemma`` assume the invariants of each side.
+  This is sound only together with a passing ``lemma`` task on the same
+  files, which ``prove.sh`` runs first in the same job.
+- The simulation of the sweep end was made in a scratch folder and is not a
+  job of ``tests/mutants``. A testbench case cannot observe the late write,
+  so none was written.
+- The ``blocker`` job still lost its ``BLOCKER_EQUAL`` helpers to
+  ``chformal``, as described above.

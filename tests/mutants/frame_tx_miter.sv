@@ -1,133 +1,5 @@
 // Unit clock enable mutant miter, TX envelope
 
-module frame_tx_side #(
-  parameter int LANES = 3,
-  parameter bit MUTANT = 1'b0
-) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic                    rx_valid,
-  input  logic [3:0]              agc_gain,
-  input  logic                    cfg_enable,
-  input  logic                    cfg_adapt,
-  input  logic [8:0]              cfg_tx_delay,
-  input  logic [8:0]              cfg_rx_delay,
-  input  logic [7:0]              cfg_blk_delay,
-  input  logic [4:0]              cfg_tx_shift,
-  input  logic [4:0]              cfg_ref_shift,
-  input  logic [4:0]              cfg_est_shift,
-  input  logic [3:0]              cfg_mu_shift,
-  input  logic [3:0]              cfg_blk_shift,
-  input  logic [23:0]             cfg_nco_freq,
-  input  logic                    win_req_toggle,
-  input  logic                    win_req_write,
-  input  logic [2:0]              win_req_lane,
-  input  logic [7:0]              win_req_word,
-  input  logic [31:0]             win_req_wdata,
-  input  logic [3:0]              win_req_wstrb,
-  input  logic                    reg_rst_active,
-  input  logic                    tx_valid,
-  input  logic [31:0]             tx_data,
-  input  logic [511:0]            tx_taps,
-  output logic [15:0]             env,
-  output logic                    tx_miss,
-  output logic                    tx_double
-);
-
-  // Frame control, original or mutant
-  logic                   core_rst;
-  logic                   core_rst_next;
-  logic                   frame_go;
-  logic [3:0]             frame_cycle;
-  logic [3:0]             unit_cycle;
-  logic                   frame_busy;
-  logic [1:0]             frame_tag;
-  logic                   cancel;
-  logic                   cancel_start;
-  logic                   adapt;
-  logic [3:0]             bank;
-  logic [8:0]             tx_delay;
-  logic [8:0]             rx_delay;
-  logic [7:0]             blk_delay;
-  logic [4:0]             tx_shift;
-  logic [4:0]             ref_shift;
-  logic [4:0]             est_shift;
-  logic [3:0]             mu_shift;
-  logic [3:0]             blk_shift;
-  logic [23:0]            nco_freq;
-  logic                   sweep;
-  logic [7:0]             sweep_addr;
-  logic                   win_rd;
-  logic                   win_wr;
-  logic [2:0]             win_lane;
-  logic [7:0]             win_addr;
-  logic [31:0]            win_wdata;
-  logic [3:0]             win_wmask;
-  logic                   tx_clock_en;
-  logic                   ref_clock_en;
-  logic [LANES-1:0]       lane_clock_en;
-  logic                   st_cancel;
-  logic                   st_sweep;
-  logic                   st_core_reset;
-  logic                   st_adapt_hold;
-  logic                   st_lanes_busy;
-  logic                   ev_rx_early;
-  logic                   ev_tx_miss;
-  logic                   ev_tx_double;
-  logic                   ev_gain_ovf;
-  logic                   win_done;
-  logic                   win_err;
-  logic [31:0]            win_rdata;
-  logic [LANES-1:0][31:0] lane_win_rdata;
-
-  assign lane_win_rdata = '0;
-
-  if (MUTANT) begin : g_mutant
-    xmc_frame_mutant #(
-      .LANES (LANES)
-    ) u_frame (
-      .*
-    );
-  end else begin : g_original
-    xmc_frame #(
-      .LANES (LANES)
-    ) u_frame (
-      .*
-    );
-  end
-
-  // TX envelope, wired as in ebla_xmc
-  logic tx_clk;
-
-  xmc_clock_gate u_cg_tx (
-    .clk         (clk),
-    .enable      (tx_clock_en),
-    .test_enable (scan_en),
-    .gated_clk   (tx_clk)
-  );
-
-  xmc_tx_envelope u_tx (
-    .clk          (clk),
-    .gated_clk    (tx_clk),
-    .core_rst     (core_rst),
-    .tx_valid     (tx_valid),
-    .tx_data      (tx_data),
-    .frame_go     (frame_go),
-    .frame_cycle  (unit_cycle),
-    .frame_busy   (frame_busy),
-    .cancel       (cancel),
-    .cancel_start (cancel_start),
-    .tx_delay     (tx_delay),
-    .tx_shift     (tx_shift),
-    .tx_taps      (tx_taps),
-    .env          (env),
-    .tx_miss      (tx_miss),
-    .tx_double    (tx_double)
-  );
-
-endmodule
-
 module frame_tx_miter #(
   parameter int LANES = 3
 ) (
@@ -194,98 +66,148 @@ module frame_tx_miter #(
     assert (tx_double_original == tx_double_mutant);
   end
 
-  // Helper invariant, proven with the rest. The accumulator loads at every
-  // edge, so the original side keeps adding in a gap that stops the mutant's
-  // clock. The sides agree again from the first tap of the next frame, which
-  // loads the products alone.
+  // Helper invariants, proven with the rest. The two frame copies see the
+  // same inputs and agree in every register. The TX registers agree as well,
+  // those that an edge of one side alone can change only under the valid bit
+  // that marks them as used.
 `ifndef CONTROL_SCENARIO
   always_comb begin
+    assert (u_original.g_original.u_frame.rst_in_q == u_mutant.g_mutant.u_frame.rst_in_q);
+    assert (u_original.g_original.u_frame.rx_valid_q == u_mutant.g_mutant.u_frame.rx_valid_q);
+    assert (u_original.g_original.u_frame.agc_gain_q == u_mutant.g_mutant.u_frame.agc_gain_q);
+    assert (u_original.g_original.u_frame.core_rst == u_mutant.g_mutant.u_frame.core_rst);
+    assert (u_original.g_original.u_frame.frame_busy == u_mutant.g_mutant.u_frame.frame_busy);
+    assert (u_original.g_original.u_frame.frame_cycle == u_mutant.g_mutant.u_frame.frame_cycle);
+    assert (u_original.g_original.u_frame.unit_cycle == u_mutant.g_mutant.u_frame.unit_cycle);
+    assert (u_original.g_original.u_frame.head_age == u_mutant.g_mutant.u_frame.head_age);
+    assert (u_original.g_original.u_frame.frame_number == u_mutant.g_mutant.u_frame.frame_number);
+    assert (u_original.g_original.u_frame.queue_gain == u_mutant.g_mutant.u_frame.queue_gain);
+    assert (u_original.g_original.u_frame.queue_stamp == u_mutant.g_mutant.u_frame.queue_stamp);
+    assert (u_original.g_original.u_frame.queue_count == u_mutant.g_mutant.u_frame.queue_count);
+    assert (u_original.g_original.u_frame.last_gain == u_mutant.g_mutant.u_frame.last_gain);
+    assert (u_original.g_original.u_frame.hold == u_mutant.g_mutant.u_frame.hold);
+    assert (u_original.g_original.u_frame.bank == u_mutant.g_mutant.u_frame.bank);
+    assert (u_original.g_original.u_frame.cancel == u_mutant.g_mutant.u_frame.cancel);
+    assert (u_original.g_original.u_frame.cancel_start == u_mutant.g_mutant.u_frame.cancel_start);
+    assert (u_original.g_original.u_frame.adapt == u_mutant.g_mutant.u_frame.adapt);
+    assert (u_original.g_original.u_frame.tx_delay == u_mutant.g_mutant.u_frame.tx_delay);
+    assert (u_original.g_original.u_frame.rx_delay == u_mutant.g_mutant.u_frame.rx_delay);
+    assert (u_original.g_original.u_frame.blk_delay == u_mutant.g_mutant.u_frame.blk_delay);
+    assert (u_original.g_original.u_frame.tx_shift == u_mutant.g_mutant.u_frame.tx_shift);
+    assert (u_original.g_original.u_frame.ref_shift == u_mutant.g_mutant.u_frame.ref_shift);
+    assert (u_original.g_original.u_frame.est_shift == u_mutant.g_mutant.u_frame.est_shift);
+    assert (u_original.g_original.u_frame.mu_shift == u_mutant.g_mutant.u_frame.mu_shift);
+    assert (u_original.g_original.u_frame.blk_shift == u_mutant.g_mutant.u_frame.blk_shift);
+    assert (u_original.g_original.u_frame.nco_freq == u_mutant.g_mutant.u_frame.nco_freq);
+    assert (u_original.g_original.u_frame.sweep == u_mutant.g_mutant.u_frame.sweep);
+    assert (u_original.g_original.u_frame.sweep_addr == u_mutant.g_mutant.u_frame.sweep_addr);
+    assert (u_original.g_original.u_frame.drain_count == u_mutant.g_mutant.u_frame.drain_count);
+    assert (u_original.g_original.u_frame.win_seen == u_mutant.g_mutant.u_frame.win_seen);
+    assert (u_original.g_original.u_frame.win_flight == u_mutant.g_mutant.u_frame.win_flight);
+    assert (u_original.g_original.u_frame.win_write_q == u_mutant.g_mutant.u_frame.win_write_q);
+    assert (u_original.g_original.u_frame.win_lane == u_mutant.g_mutant.u_frame.win_lane);
+    assert (u_original.g_original.u_frame.win_addr == u_mutant.g_mutant.u_frame.win_addr);
+    assert (u_original.g_original.u_frame.win_wdata == u_mutant.g_mutant.u_frame.win_wdata);
+    assert (u_original.g_original.u_frame.win_wmask == u_mutant.g_mutant.u_frame.win_wmask);
+    assert (u_original.g_original.u_frame.win_reply == u_mutant.g_mutant.u_frame.win_reply);
+    assert (u_original.g_original.u_frame.win_done_q == u_mutant.g_mutant.u_frame.win_done_q);
+    assert (u_original.g_original.u_frame.win_err == u_mutant.g_mutant.u_frame.win_err);
+    assert (u_original.g_original.u_frame.win_rdata == u_mutant.g_mutant.u_frame.win_rdata);
+    assert (u_original.g_original.u_frame.lanes_busy_q == u_mutant.g_mutant.u_frame.lanes_busy_q);
+    assert (u_original.g_original.u_frame.event_q == u_mutant.g_mutant.u_frame.event_q);
+    assert (u_original.g_original.u_frame.event_out == u_mutant.g_mutant.u_frame.event_out);
+    assert (u_original.g_original.u_frame.u_cg_start.u_cell.u_gate.enable ==
+            u_mutant.g_mutant.u_frame.u_cg_start.u_cell.u_gate.enable);
+  end
+
+  always_comb begin
+    assert (u_original.u_tx.tx_valid_in == u_mutant.u_tx.tx_valid_in);
+    assert (u_original.u_tx.tx_data_in == u_mutant.u_tx.tx_data_in);
+    assert (u_original.u_tx.tx_valid_late == u_mutant.u_tx.tx_valid_late);
+    assert (u_original.u_tx.tx_data_late == u_mutant.u_tx.tx_data_late);
+    assert (u_original.u_tx.frame_go_late == u_mutant.u_tx.frame_go_late);
+    assert (u_original.u_tx.frame_seen == u_mutant.u_tx.frame_seen);
+    assert (u_original.u_tx.hold_valid == u_mutant.u_tx.hold_valid);
+    assert (u_original.u_tx.hold_data == u_mutant.u_tx.hold_data);
+    assert (u_original.u_tx.tx_previous == u_mutant.u_tx.tx_previous);
+    assert (u_original.u_tx.operand_valid == u_mutant.u_tx.operand_valid);
+    assert (u_original.u_tx.part_valid == u_mutant.u_tx.part_valid);
+    assert (u_original.u_tx.acc_done == u_mutant.u_tx.acc_done);
+    assert (u_original.u_tx.rounded_valid == u_mutant.u_tx.rounded_valid);
+    assert (u_original.u_tx.model_valid == u_mutant.u_tx.model_valid);
+    assert (u_original.u_tx.square_half == u_mutant.u_tx.square_half);
+    assert (u_original.u_tx.square_valid == u_mutant.u_tx.square_valid);
+    assert (u_original.u_tx.rounded_i == u_mutant.u_tx.rounded_i);
+    assert (u_original.u_tx.rounded_q == u_mutant.u_tx.rounded_q);
+    assert (u_original.u_tx.model_i == u_mutant.u_tx.model_i);
+    assert (u_original.u_tx.model_q == u_mutant.u_tx.model_q);
+    assert (u_original.u_tx.square == u_mutant.u_tx.square);
+    assert (u_original.u_tx.env == u_mutant.u_tx.env);
+    assert (u_original.u_tx.tap_operand == u_mutant.u_tx.tap_operand);
+    assert (u_original.u_tx.sample_operand == u_mutant.u_tx.sample_operand);
+    assert (u_original.u_tx.operand_first == u_mutant.u_tx.operand_first);
+    assert (u_original.u_tx.operand_last == u_mutant.u_tx.operand_last);
+    assert (u_original.u_tx.frame_shift == u_mutant.u_tx.frame_shift);
+    assert (u_original.u_tx.window == u_mutant.u_tx.window);
+    assert (u_original.u_tx.delayed_sample == u_mutant.u_tx.delayed_sample);
+    assert (u_original.u_tx.read_hit == u_mutant.u_tx.read_hit);
+    assert (u_original.u_tx.write_pointer == u_mutant.u_tx.write_pointer);
+    assert (u_original.u_tx.fill == u_mutant.u_tx.fill);
+    assert (u_original.u_tx.u_mem.csb0_q == u_mutant.u_tx.u_mem.csb0_q);
+    assert (u_original.u_tx.u_mem.u_macro.u_stand_in.csb0_reg == u_mutant.u_tx.u_mem.u_macro.u_stand_in.csb0_reg);
+    assert (u_original.u_tx.u_mem.u_macro.u_stand_in.dout0 == u_mutant.u_tx.u_mem.u_macro.u_stand_in.dout0);
+    if (u_original.u_tx.part_valid) begin
+      assert (u_original.u_tx.parts == u_mutant.u_tx.parts);
+      assert (u_original.u_tx.part_first == u_mutant.u_tx.part_first);
+      assert (u_original.u_tx.part_last == u_mutant.u_tx.part_last);
+      assert (u_original.u_tx.half_step == u_mutant.u_tx.half_step);
+    end
     if ((u_original.u_tx.part_valid && !u_original.u_tx.part_first) || u_original.u_tx.acc_done) begin
       assert (u_original.u_tx.acc_i == u_mutant.u_tx.acc_i && u_original.u_tx.acc_q == u_mutant.u_tx.acc_q);
     end
-  end
-`endif
-
-  // Helper invariants, proven with the rest. Cancel mode past the drain
-  // without a reset or sweep is where the two clocks differ. There the TX
-  // pipeline of each side has settled, so that an edge on one side alone
-  // changes nothing but the accumulator.
-`ifndef CONTROL_SCENARIO
-  logic gap;
-
-  assign gap = u_original.cancel && !u_original.g_original.u_frame.draining && !u_original.sweep &&
-               !u_original.core_rst;
-
-  // Check that one side's TX pipeline has settled
-`define TX_SETTLED(side) \
-    assert (!side.u_tx.operand_valid && !side.u_tx.part_valid && !side.u_tx.acc_done && !side.u_tx.rounded_valid && \
-            !side.u_tx.model_valid && !side.u_tx.square_half && !side.u_tx.square_valid && side.u_tx.half_step == '0); \
-    assert (side.u_tx.part_first == side.u_tx.operand_first && side.u_tx.part_last == side.u_tx.operand_last); \
-    for (int product = 0; product < 4; product++) begin \
-      assert (side.u_tx.parts[product] == {side.u_tx.product_carry[product], side.u_tx.product_sum[product]}); \
-    end \
-    assert (side.u_tx.u_mem.csb0_q && side.u_tx.u_mem.web0_q && side.u_tx.u_mem.wmask0_q == 4'hf && \
-            side.u_tx.u_mem.addr0_q == side.u_tx.mem_addr && side.u_tx.u_mem.din0_q == side.u_tx.tx_previous && \
-            side.u_tx.u_mem.rdata0 == side.u_tx.u_mem.dout0); \
-    assert (side.u_tx.u_mem.u_macro.u_stand_in.csb0_reg && side.u_tx.u_mem.u_macro.u_stand_in.web0_reg && \
-            side.u_tx.u_mem.u_macro.u_stand_in.wmask0_reg == 4'hf && \
-            side.u_tx.u_mem.u_macro.u_stand_in.addr0_reg == side.u_tx.u_mem.addr0_q && \
-            side.u_tx.u_mem.u_macro.u_stand_in.din0_reg == side.u_tx.u_mem.din0_q && \
-            side.u_tx.u_mem.u_macro.u_stand_in.csb1_reg);
-
-  always_comb begin
-    if (gap) begin
-      `TX_SETTLED(u_original)
-      `TX_SETTLED(u_mutant)
+    if (u_original.busy_cancel && u_original.unit_cycle != 4'd0) begin
+      assert (u_original.u_tx.u_mem.rdata0 == u_mutant.u_tx.u_mem.rdata0);
+    end
+    if (!u_original.u_tx.u_mem.csb0_q) begin
+      assert (u_original.u_tx.u_mem.web0_q == u_mutant.u_tx.u_mem.web0_q);
+      assert (u_original.u_tx.u_mem.wmask0_q == u_mutant.u_tx.u_mem.wmask0_q);
+      assert (u_original.u_tx.u_mem.addr0_q == u_mutant.u_tx.u_mem.addr0_q);
+      assert (u_original.u_tx.u_mem.din0_q == u_mutant.u_tx.u_mem.din0_q);
+    end
+    if (!u_original.u_tx.u_mem.u_macro.u_stand_in.csb0_reg) begin
+      assert (u_original.u_tx.u_mem.u_macro.u_stand_in.web0_reg == u_mutant.u_tx.u_mem.u_macro.u_stand_in.web0_reg);
+      assert (u_original.u_tx.u_mem.u_macro.u_stand_in.wmask0_reg == u_mutant.u_tx.u_mem.u_macro.u_stand_in.wmask0_reg);
+      assert (u_original.u_tx.u_mem.u_macro.u_stand_in.addr0_reg == u_mutant.u_tx.u_mem.u_macro.u_stand_in.addr0_reg);
+      assert (u_original.u_tx.u_mem.u_macro.u_stand_in.din0_reg == u_mutant.u_tx.u_mem.u_macro.u_stand_in.din0_reg);
     end
   end
 
-  // Check that both sides agree in every register but the accumulator
-`define TX_EQUAL(name) assert (u_original.u_tx.name == u_mutant.u_tx.name);
+  // Check the two TX clock gates. The original's latch holds the enable
+  // alone only while the clock is low in a gap, or while it is high after an
+  // edge there.
+  logic gap;
+  logic alone_allowed;
+
+  assign gap = u_original.cancel && !u_original.frame_busy && !u_original.draining && !u_original.sweep && !u_original.core_rst &&
+               !(u_original.frame_go && u_original.g_original.u_frame.cancel_next) && !scan_en;
+  assign alone_allowed = !u_original.sweep && !u_original.draining &&
+                         ((u_original.cancel && !u_original.frame_busy) ||
+                          (u_original.frame_busy && !u_original.cancel && u_original.frame_cycle == 4'd0 && !u_original.core_rst));
 
   always_comb begin
-    `TX_EQUAL(operand_valid)
-    `TX_EQUAL(part_valid)
-    `TX_EQUAL(acc_done)
-    `TX_EQUAL(rounded_valid)
-    `TX_EQUAL(model_valid)
-    `TX_EQUAL(square_half)
-    `TX_EQUAL(square_valid)
-    `TX_EQUAL(half_step)
-    `TX_EQUAL(parts)
-    `TX_EQUAL(part_first)
-    `TX_EQUAL(part_last)
-    `TX_EQUAL(rounded_i)
-    `TX_EQUAL(rounded_q)
-    `TX_EQUAL(model_i)
-    `TX_EQUAL(model_q)
-    `TX_EQUAL(square)
-    `TX_EQUAL(tap_operand)
-    `TX_EQUAL(sample_operand)
-    `TX_EQUAL(operand_first)
-    `TX_EQUAL(operand_last)
-    `TX_EQUAL(frame_shift)
-    `TX_EQUAL(window)
-    `TX_EQUAL(delayed_sample)
-    `TX_EQUAL(read_hit)
-    `TX_EQUAL(write_pointer)
-    `TX_EQUAL(fill)
-    `TX_EQUAL(u_mem.csb0_q)
-    `TX_EQUAL(u_mem.web0_q)
-    `TX_EQUAL(u_mem.wmask0_q)
-    `TX_EQUAL(u_mem.addr0_q)
-    `TX_EQUAL(u_mem.din0_q)
-    `TX_EQUAL(u_mem.rdata0)
-    `TX_EQUAL(u_mem.dout0)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.csb0_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.web0_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.wmask0_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.addr0_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.din0_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.csb1_reg)
-    `TX_EQUAL(u_mem.u_macro.u_stand_in.addr1_reg)
+    if (u_mutant.u_cg_tx.u_cell.u_gate.enable) begin
+      assert (u_original.u_cg_tx.u_cell.u_gate.enable);
+    end
+    if (u_original.u_cg_tx.u_cell.u_gate.enable && !u_mutant.u_cg_tx.u_cell.u_gate.enable) begin
+      assert (clk ? alone_allowed : gap);
+    end
+    if (u_mutant.tx_clk) begin
+      assert (u_original.tx_clk);
+    end
+    if (u_original.tx_clk && !u_mutant.tx_clk) begin
+      assert (alone_allowed);
+    end
   end
-
 `endif
 
   // Require the same memory accesses on both sides, and give equal reads

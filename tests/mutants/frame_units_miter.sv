@@ -1,174 +1,5 @@
 // Unit clock enable mutant miter, reference former and lanes
 
-module frame_units_side #(
-  parameter int LANES = 3,
-  parameter bit MUTANT = 1'b0
-) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
-  input  logic                    rx_valid,
-  input  logic [3:0]              agc_gain,
-  input  logic                    tx_miss,
-  input  logic                    tx_double,
-  input  logic                    cfg_enable,
-  input  logic                    cfg_adapt,
-  input  logic [8:0]              cfg_tx_delay,
-  input  logic [8:0]              cfg_rx_delay,
-  input  logic [7:0]              cfg_blk_delay,
-  input  logic [4:0]              cfg_tx_shift,
-  input  logic [4:0]              cfg_ref_shift,
-  input  logic [4:0]              cfg_est_shift,
-  input  logic [3:0]              cfg_mu_shift,
-  input  logic [3:0]              cfg_blk_shift,
-  input  logic [23:0]             cfg_nco_freq,
-  input  logic                    win_req_toggle,
-  input  logic                    win_req_write,
-  input  logic [2:0]              win_req_lane,
-  input  logic [7:0]              win_req_word,
-  input  logic [31:0]             win_req_wdata,
-  input  logic [3:0]              win_req_wstrb,
-  input  logic                    reg_rst_active,
-  input  logic [31:0]             blocker,
-  input  logic [15:0]             env,
-  input  logic [1:0]              error_sign,
-  input  logic                    error_load,
-  input  logic [1:0]              error_tag,
-  output logic [LANES-1:0][65:0]  lane_sum,
-  output logic [LANES-1:0][31:0]  lane_win_rdata,
-  output logic                    win_done,
-  output logic                    win_err,
-  output logic [31:0]             win_rdata
-);
-
-  // Frame control, original or mutant
-  logic                   core_rst;
-  logic                   core_rst_next;
-  logic                   frame_go;
-  logic [3:0]             frame_cycle;
-  logic [3:0]             unit_cycle;
-  logic                   frame_busy;
-  logic [1:0]             frame_tag;
-  logic                   cancel;
-  logic                   cancel_start;
-  logic                   adapt;
-  logic [3:0]             bank;
-  logic [8:0]             tx_delay;
-  logic [8:0]             rx_delay;
-  logic [7:0]             blk_delay;
-  logic [4:0]             tx_shift;
-  logic [4:0]             ref_shift;
-  logic [4:0]             est_shift;
-  logic [3:0]             mu_shift;
-  logic [3:0]             blk_shift;
-  logic [23:0]            nco_freq;
-  logic                   sweep;
-  logic [7:0]             sweep_addr;
-  logic                   win_rd;
-  logic                   win_wr;
-  logic [2:0]             win_lane;
-  logic [7:0]             win_addr;
-  logic [31:0]            win_wdata;
-  logic [3:0]             win_wmask;
-  logic                   tx_clock_en;
-  logic                   ref_clock_en;
-  logic [LANES-1:0]       lane_clock_en;
-  logic                   st_cancel;
-  logic                   st_sweep;
-  logic                   st_core_reset;
-  logic                   st_adapt_hold;
-  logic                   st_lanes_busy;
-  logic                   ev_rx_early;
-  logic                   ev_tx_miss;
-  logic                   ev_tx_double;
-  logic                   ev_gain_ovf;
-
-  if (MUTANT) begin : g_mutant
-    xmc_frame_mutant #(
-      .LANES (LANES)
-    ) u_frame (
-      .*
-    );
-  end else begin : g_original
-    xmc_frame #(
-      .LANES (LANES)
-    ) u_frame (
-      .*
-    );
-  end
-
-  // Reference former and lanes, wired as in ebla_xmc
-  logic                   ref_clk;
-  logic [LANES-1:0][23:0] filter_operand;
-  logic [LANES-1:0][23:0] update_operand;
-
-  xmc_clock_gate u_cg_ref (
-    .clk         (clk),
-    .enable      (ref_clock_en),
-    .test_enable (scan_en),
-    .gated_clk   (ref_clk)
-  );
-
-  xmc_reference #(
-    .LANES (LANES)
-  ) u_ref (
-    .clk            (ref_clk),
-    .core_rst       (core_rst),
-    .frame_go       (frame_go),
-    .frame_cycle    (unit_cycle),
-    .frame_busy     (frame_busy),
-    .cancel         (cancel),
-    .cancel_start   (cancel_start),
-    .ref_shift      (ref_shift),
-    .blocker        (blocker),
-    .env            (env),
-    .filter_operand (filter_operand),
-    .update_operand (update_operand)
-  );
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic lane_clk;
-
-    xmc_clock_gate u_cg (
-      .clk         (clk),
-      .enable      (lane_clock_en[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    xmc_lane #(
-      .LANE (lane)
-    ) u_lane (
-      .clk            (lane_clk),
-      .rst_n          (rst_n),
-      .core_rst       (core_rst),
-      .frame_cycle    (frame_cycle),
-      .frame_busy     (frame_busy),
-      .frame_tag      (frame_tag),
-      .cancel         (cancel),
-      .adapt          (adapt),
-      .bank           (bank),
-      .mu_shift       (mu_shift),
-      .error_sign     (error_sign),
-      .error_load     (error_load),
-      .error_tag      (error_tag),
-      .filter_operand (filter_operand[lane]),
-      .update_operand (update_operand[lane]),
-      .sweep          (sweep),
-      .sweep_addr     (sweep_addr),
-      .win_rd         (win_rd),
-      .win_wr         (win_wr),
-      .win_lane       (win_lane),
-      .win_addr       (win_addr),
-      .win_wdata      (win_wdata),
-      .win_wmask      (win_wmask),
-      .lane_sum       (lane_sum[lane]),
-      .lane_win_rdata (lane_win_rdata[lane])
-    );
-  end
-
-endmodule
-
 module frame_units_miter #(
   parameter int LANES = 3
 ) (
@@ -249,84 +80,251 @@ module frame_units_miter #(
     assert (win_rdata_original == win_rdata_mutant);
   end
 
-  // Require the same memory accesses on both sides, and give equal reads
+  // Require the same memory accesses on both sides, in the same order, and
+  // give equal reads. The mutant can fall one port 0 write behind, the last
+  // write of a sweep that ends in cancel mode, which then waits in its
+  // wrapper until the lane clock runs again. That write must be the one the
+  // original performed, and neither side reads in between.
+  localparam logic [44:0] SweepWrite = {1'b0, 4'hf, 8'hff, 32'd0};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_memory
+    logic [1:0] behind;
+    logic       clock_alone;
+
+    assign behind = u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.count0 -
+                    u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.count0;
+    assign clock_alone = u_original.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].lane_clk;
+
     always_comb begin
       assume (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.read_data0 ==
               u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.read_data0);
       assume (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.read_data1 ==
               u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.read_data1);
-      assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.access0 ==
-              u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.access0);
-      assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0 ==
-              u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0);
+      assert (behind == 2'd0 || behind == 2'd1);
+      if (behind == 2'd0) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0 ==
+                u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0);
+      end
+      if (behind != 2'd0 && u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
+        assert (u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 ==
+                u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0);
+      end
       assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.access1 ==
               u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.access1);
       assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record1 ==
               u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record1);
     end
+
+    // Helper invariants of the port 0 order, proven with the rest
+`ifndef CONTROL_SCENARIO
+    always_comb begin
+      if (behind == 2'd0 && !clock_alone) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q == u_mutant.g_lane[lane].u_lane.u_mem.csb0_q);
+        if (!u_original.g_lane[lane].u_lane.u_mem.csb0_q) begin
+          assert (u_original.g_lane[lane].u_lane.u_mem.web0_q == u_mutant.g_lane[lane].u_lane.u_mem.web0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.wmask0_q == u_mutant.g_lane[lane].u_lane.u_mem.wmask0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.addr0_q == u_mutant.g_lane[lane].u_lane.u_mem.addr0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.din0_q == u_mutant.g_lane[lane].u_lane.u_mem.din0_q);
+        end
+        if (u_original.g_lane[lane].lane_clk) begin
+          assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg ==
+                  u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg);
+          if (!u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
+            assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 ==
+                    u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0);
+          end
+        end
+      end
+      if (clock_alone && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
+        assert (behind == 2'd0 && u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 == SweepWrite);
+        assert (!u_mutant.g_lane[lane].u_lane.u_mem.csb0_q && u_mutant.g_lane[lane].sweep_write_q);
+      end
+      if (behind != 2'd0) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0 == SweepWrite);
+        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q &&
+                !(u_original.g_lane[lane].lane_clk && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg));
+        assert ((!u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.csb0_q && u_mutant.g_lane[lane].sweep_write_q) ||
+                (u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg &&
+                 u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 == SweepWrite));
+      end
+    end
+`endif
   end
 
-  // Helper invariants, proven with the rest. In a gap of more than the drain
-  // while cancel is set, the original side keeps clocking its units and the
-  // mutant's stand still. The reference former then shifts its line once more
-  // at a frame start that ends cancel mode, and the pipeline registers that
-  // load at every edge drift apart. Each of them holds the same value on both
-  // sides whenever the tap it carries is valid, and the line agrees wherever
-  // it is valid in cancel mode past the start frame.
+  // Helper invariants, proven with the rest. The two frame copies see the
+  // same inputs and agree in every register. An edge of the original side
+  // alone comes in a gap or at the frame start that ends one, and meets an
+  // empty pipeline. The reference former then shifts its line once more,
+  // and the registers that load at every edge drift apart. Each of them
+  // holds the same value on both sides wherever the tap it carries is valid,
+  // and the line agrees wherever it is valid in cancel mode past the first
+  // cycle of a start frame.
 `ifndef CONTROL_SCENARIO
-  localparam int Positions = 16 * LANES + 1;
+  always_comb begin
+    assert (u_original.g_original.u_frame.rst_in_q == u_mutant.g_mutant.u_frame.rst_in_q);
+    assert (u_original.g_original.u_frame.rx_valid_q == u_mutant.g_mutant.u_frame.rx_valid_q);
+    assert (u_original.g_original.u_frame.agc_gain_q == u_mutant.g_mutant.u_frame.agc_gain_q);
+    assert (u_original.g_original.u_frame.core_rst == u_mutant.g_mutant.u_frame.core_rst);
+    assert (u_original.g_original.u_frame.frame_busy == u_mutant.g_mutant.u_frame.frame_busy);
+    assert (u_original.g_original.u_frame.frame_cycle == u_mutant.g_mutant.u_frame.frame_cycle);
+    assert (u_original.g_original.u_frame.unit_cycle == u_mutant.g_mutant.u_frame.unit_cycle);
+    assert (u_original.g_original.u_frame.head_age == u_mutant.g_mutant.u_frame.head_age);
+    assert (u_original.g_original.u_frame.frame_number == u_mutant.g_mutant.u_frame.frame_number);
+    assert (u_original.g_original.u_frame.queue_gain == u_mutant.g_mutant.u_frame.queue_gain);
+    assert (u_original.g_original.u_frame.queue_stamp == u_mutant.g_mutant.u_frame.queue_stamp);
+    assert (u_original.g_original.u_frame.queue_count == u_mutant.g_mutant.u_frame.queue_count);
+    assert (u_original.g_original.u_frame.last_gain == u_mutant.g_mutant.u_frame.last_gain);
+    assert (u_original.g_original.u_frame.hold == u_mutant.g_mutant.u_frame.hold);
+    assert (u_original.g_original.u_frame.bank == u_mutant.g_mutant.u_frame.bank);
+    assert (u_original.g_original.u_frame.cancel == u_mutant.g_mutant.u_frame.cancel);
+    assert (u_original.g_original.u_frame.cancel_start == u_mutant.g_mutant.u_frame.cancel_start);
+    assert (u_original.g_original.u_frame.adapt == u_mutant.g_mutant.u_frame.adapt);
+    assert (u_original.g_original.u_frame.tx_delay == u_mutant.g_mutant.u_frame.tx_delay);
+    assert (u_original.g_original.u_frame.rx_delay == u_mutant.g_mutant.u_frame.rx_delay);
+    assert (u_original.g_original.u_frame.blk_delay == u_mutant.g_mutant.u_frame.blk_delay);
+    assert (u_original.g_original.u_frame.tx_shift == u_mutant.g_mutant.u_frame.tx_shift);
+    assert (u_original.g_original.u_frame.ref_shift == u_mutant.g_mutant.u_frame.ref_shift);
+    assert (u_original.g_original.u_frame.est_shift == u_mutant.g_mutant.u_frame.est_shift);
+    assert (u_original.g_original.u_frame.mu_shift == u_mutant.g_mutant.u_frame.mu_shift);
+    assert (u_original.g_original.u_frame.blk_shift == u_mutant.g_mutant.u_frame.blk_shift);
+    assert (u_original.g_original.u_frame.nco_freq == u_mutant.g_mutant.u_frame.nco_freq);
+    assert (u_original.g_original.u_frame.sweep == u_mutant.g_mutant.u_frame.sweep);
+    assert (u_original.g_original.u_frame.sweep_addr == u_mutant.g_mutant.u_frame.sweep_addr);
+    assert (u_original.g_original.u_frame.drain_count == u_mutant.g_mutant.u_frame.drain_count);
+    assert (u_original.g_original.u_frame.win_seen == u_mutant.g_mutant.u_frame.win_seen);
+    assert (u_original.g_original.u_frame.win_flight == u_mutant.g_mutant.u_frame.win_flight);
+    assert (u_original.g_original.u_frame.win_write_q == u_mutant.g_mutant.u_frame.win_write_q);
+    assert (u_original.g_original.u_frame.win_lane == u_mutant.g_mutant.u_frame.win_lane);
+    assert (u_original.g_original.u_frame.win_addr == u_mutant.g_mutant.u_frame.win_addr);
+    assert (u_original.g_original.u_frame.win_wdata == u_mutant.g_mutant.u_frame.win_wdata);
+    assert (u_original.g_original.u_frame.win_wmask == u_mutant.g_mutant.u_frame.win_wmask);
+    assert (u_original.g_original.u_frame.win_reply == u_mutant.g_mutant.u_frame.win_reply);
+    assert (u_original.g_original.u_frame.win_done_q == u_mutant.g_mutant.u_frame.win_done_q);
+    assert (u_original.g_original.u_frame.win_err == u_mutant.g_mutant.u_frame.win_err);
+    assert (u_original.g_original.u_frame.win_rdata == u_mutant.g_mutant.u_frame.win_rdata);
+    assert (u_original.g_original.u_frame.lanes_busy_q == u_mutant.g_mutant.u_frame.lanes_busy_q);
+    assert (u_original.g_original.u_frame.event_q == u_mutant.g_mutant.u_frame.event_q);
+    assert (u_original.g_original.u_frame.event_out == u_mutant.g_mutant.u_frame.event_out);
+  end
 
-  logic cancel_running;
-  logic ref_line_equal;
+  // Check the gated clocks. The original's clock gate latch holds the enable
+  // alone only while the clock is low in a gap, or while it is high after an
+  // edge there, and only then is its gated clock high alone.
+  logic gap;
+  logic alone_allowed;
 
-  assign cancel_running = u_original.cancel && !u_original.cancel_start;
+  assign gap = u_original.cancel && !u_original.frame_busy && !u_original.draining && !u_original.sweep && !u_original.core_rst &&
+               !(u_original.frame_go && u_original.g_original.u_frame.cancel_next) && !scan_en;
+  assign alone_allowed = !u_original.sweep && !u_original.draining &&
+                         ((u_original.cancel && !u_original.frame_busy) ||
+                          (u_original.frame_busy && !u_original.cancel && u_original.frame_cycle == 4'd0 && !u_original.core_rst));
 
   always_comb begin
-    ref_line_equal = 1'b1;
+    if (u_mutant.u_cg_ref.u_cell.u_gate.enable) begin
+      assert (u_original.u_cg_ref.u_cell.u_gate.enable);
+    end
+    if (u_original.u_cg_ref.u_cell.u_gate.enable && !u_mutant.u_cg_ref.u_cell.u_gate.enable) begin
+      assert (clk ? alone_allowed : gap);
+    end
+    if (u_mutant.ref_clk) begin
+      assert (u_original.ref_clk);
+    end
+    if (u_original.ref_clk && !u_mutant.ref_clk) begin
+      assert (alone_allowed);
+    end
+  end
+
+  // Check the reference former
+  localparam int Positions = 16 * LANES + 1;
+
+  logic line_agrees;
+
+  always_comb begin
+    line_agrees = 1'b1;
     for (int position = 0; position < Positions; position++) begin
-      ref_line_equal &= u_original.u_ref.line_valid[position] == u_mutant.u_ref.line_valid[position];
-      ref_line_equal &= !u_original.u_ref.line_valid[position] ||
-                        u_original.u_ref.line[position] == u_mutant.u_ref.line[position];
+      line_agrees &= u_original.u_ref.line_valid[position] == u_mutant.u_ref.line_valid[position];
+      line_agrees &= !u_original.u_ref.line_valid[position] || u_original.u_ref.line[position] == u_mutant.u_ref.line[position];
     end
-    if (cancel_running) begin
-      assert (ref_line_equal);
-    end
+    assert (line_agrees || !u_original.cancel || (u_original.cancel_start && u_original.frame_busy && u_original.unit_cycle == 4'd0));
     assert (u_original.u_ref.x_next == u_mutant.u_ref.x_next);
     assert (u_original.u_ref.update_operand == u_mutant.u_ref.update_operand);
-    if (u_original.frame_busy && u_original.cancel) begin
-      assert (u_original.u_ref.save_sum == u_mutant.u_ref.save_sum &&
-              u_original.u_ref.save_carry == u_mutant.u_ref.save_carry);
+    if (u_original.busy_cancel) begin
+      assert (u_original.u_ref.save_sum == u_mutant.u_ref.save_sum && u_original.u_ref.save_carry == u_mutant.u_ref.save_carry);
       if (u_original.unit_cycle != 4'd0) begin
         assert (u_original.u_ref.product == u_mutant.u_ref.product);
       end
     end
   end
 
+  // Check each lane: its clock, the registers that load only for a valid
+  // tap, and the stages under their valid bits
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
     always_comb begin
-      if (u_original.g_lane[lane].u_lane.tap_valid[1] ||
-          (u_original.g_lane[lane].u_lane.tap_valid[2] && u_original.g_lane[lane].u_lane.tap_index[2] != 4'd15)) begin
+      if (u_mutant.g_lane[lane].u_cg.u_cell.u_gate.enable) begin
+        assert (u_original.g_lane[lane].u_cg.u_cell.u_gate.enable);
+      end
+      if (u_original.g_lane[lane].u_cg.u_cell.u_gate.enable && !u_mutant.g_lane[lane].u_cg.u_cell.u_gate.enable) begin
+        assert (clk ? alone_allowed : gap);
+      end
+      if (u_mutant.g_lane[lane].lane_clk) begin
+        assert (u_original.g_lane[lane].lane_clk);
+      end
+      if (u_original.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].lane_clk) begin
+        assert (alone_allowed);
+      end
+      assert (u_original.g_lane[lane].u_lane.tap_valid == u_mutant.g_lane[lane].u_lane.tap_valid);
+      assert (u_original.g_lane[lane].u_lane.near_valid == u_mutant.g_lane[lane].u_lane.near_valid);
+      assert (u_original.g_lane[lane].u_lane.acc_i == u_mutant.g_lane[lane].u_lane.acc_i);
+      assert (u_original.g_lane[lane].u_lane.acc_q == u_mutant.g_lane[lane].u_lane.acc_q);
+      assert (u_original.g_lane[lane].u_lane.held_swap == u_mutant.g_lane[lane].u_lane.held_swap);
+      assert (u_original.g_lane[lane].u_lane.held_neg_i == u_mutant.g_lane[lane].u_lane.held_neg_i);
+      assert (u_original.g_lane[lane].u_lane.held_neg_q == u_mutant.g_lane[lane].u_lane.held_neg_q);
+      assert (u_original.g_lane[lane].u_lane.held_adapt == u_mutant.g_lane[lane].u_lane.held_adapt);
+      assert (u_original.g_lane[lane].u_lane.held_bank == u_mutant.g_lane[lane].u_lane.held_bank);
+      assert (u_original.g_lane[lane].u_lane.held_mu == u_mutant.g_lane[lane].u_lane.held_mu);
+      assert (u_original.g_lane[lane].u_lane.held_bias_i == u_mutant.g_lane[lane].u_lane.held_bias_i);
+      assert (u_original.g_lane[lane].u_lane.held_bias_q == u_mutant.g_lane[lane].u_lane.held_bias_q);
+      assert (u_original.g_lane[lane].u_lane.u_mem.rdata1 == u_mutant.g_lane[lane].u_lane.u_mem.rdata1);
+      assert (u_original.g_lane[lane].u_lane.u_mem.dout1 == u_mutant.g_lane[lane].u_lane.u_mem.dout1);
+      assert (u_original.g_lane[lane].u_lane.u_mem.g_port1.csb1_q == u_mutant.g_lane[lane].u_lane.u_mem.g_port1.csb1_q);
+      assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg == u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg);
+      if (!u_original.g_lane[lane].u_lane.u_mem.g_port1.csb1_q) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.g_port1.addr1_q == u_mutant.g_lane[lane].u_lane.u_mem.g_port1.addr1_q);
+      end
+      if (!u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.addr1_reg == u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.addr1_reg);
+      end
+      for (int stage = 1; stage <= 10; stage++) begin
+        if (u_original.g_lane[lane].u_lane.tap_valid[stage]) begin
+          assert (u_original.g_lane[lane].u_lane.tap_index[stage] == u_mutant.g_lane[lane].u_lane.tap_index[stage]);
+        end
+      end
+      if (u_original.g_lane[lane].u_lane.tap_valid[1] || (u_original.g_lane[lane].u_lane.tap_valid[2] && u_original.g_lane[lane].u_lane.tap_index[2] != 4'd15)) begin
         assert (u_original.filter_operand[lane] == u_mutant.filter_operand[lane]);
       end
-      if (u_original.g_lane[lane].u_lane.tap_valid[2] ||
-          (u_original.g_lane[lane].u_lane.tap_valid[3] && u_original.g_lane[lane].u_lane.tap_index[3] != 4'd15)) begin
+      if (u_original.g_lane[lane].u_lane.tap_valid[2] || (u_original.g_lane[lane].u_lane.tap_valid[3] && u_original.g_lane[lane].u_lane.tap_index[3] != 4'd15)) begin
         assert (u_original.g_lane[lane].u_lane.filter_d1 == u_mutant.g_lane[lane].u_lane.filter_d1);
       end
       if (u_original.g_lane[lane].u_lane.tap_valid[3]) begin
-        assert (u_original.g_lane[lane].u_lane.digits_i == u_mutant.g_lane[lane].u_lane.digits_i &&
-                u_original.g_lane[lane].u_lane.digits_q == u_mutant.g_lane[lane].u_lane.digits_q);
+        assert (u_original.g_lane[lane].u_lane.digits_i == u_mutant.g_lane[lane].u_lane.digits_i);
+        assert (u_original.g_lane[lane].u_lane.digits_q == u_mutant.g_lane[lane].u_lane.digits_q);
       end
       if (u_original.g_lane[lane].u_lane.tap_valid[4]) begin
-        assert (u_original.g_lane[lane].u_lane.save_sum_i == u_mutant.g_lane[lane].u_lane.save_sum_i &&
-                u_original.g_lane[lane].u_lane.save_carry_i == u_mutant.g_lane[lane].u_lane.save_carry_i &&
-                u_original.g_lane[lane].u_lane.save_sum_q == u_mutant.g_lane[lane].u_lane.save_sum_q &&
-                u_original.g_lane[lane].u_lane.save_carry_q == u_mutant.g_lane[lane].u_lane.save_carry_q &&
-                u_original.g_lane[lane].u_lane.update_held == u_mutant.g_lane[lane].u_lane.update_held);
+        assert (u_original.g_lane[lane].u_lane.save_sum_i == u_mutant.g_lane[lane].u_lane.save_sum_i);
+        assert (u_original.g_lane[lane].u_lane.save_carry_i == u_mutant.g_lane[lane].u_lane.save_carry_i);
+        assert (u_original.g_lane[lane].u_lane.save_sum_q == u_mutant.g_lane[lane].u_lane.save_sum_q);
+        assert (u_original.g_lane[lane].u_lane.save_carry_q == u_mutant.g_lane[lane].u_lane.save_carry_q);
+        assert (u_original.g_lane[lane].u_lane.update_held == u_mutant.g_lane[lane].u_lane.update_held);
       end
       if (u_original.g_lane[lane].u_lane.tap_valid[5]) begin
-        assert (u_original.g_lane[lane].u_lane.product_i == u_mutant.g_lane[lane].u_lane.product_i &&
-                u_original.g_lane[lane].u_lane.product_q == u_mutant.g_lane[lane].u_lane.product_q);
+        assert (u_original.g_lane[lane].u_lane.product_i == u_mutant.g_lane[lane].u_lane.product_i);
+        assert (u_original.g_lane[lane].u_lane.product_q == u_mutant.g_lane[lane].u_lane.product_q);
+        assert (u_original.g_lane[lane].u_lane.acc_first == u_mutant.g_lane[lane].u_lane.acc_first);
+      end
+      for (int stage = 4; stage <= 10; stage++) begin
+        if (u_original.g_lane[lane].u_lane.tap_valid[stage]) begin
+          assert (u_original.g_lane[lane].u_lane.word_d[stage] == u_mutant.g_lane[lane].u_lane.word_d[stage]);
+        end
       end
       for (int stage = 5; stage <= 9; stage++) begin
         if (u_original.g_lane[lane].u_lane.tap_valid[stage]) begin
@@ -334,18 +332,14 @@ module frame_units_miter #(
         end
       end
       if (u_original.g_lane[lane].u_lane.tap_valid[10]) begin
-        assert (u_original.g_lane[lane].u_lane.step_sum_i == u_mutant.g_lane[lane].u_lane.step_sum_i &&
-                u_original.g_lane[lane].u_lane.step_sum_q == u_mutant.g_lane[lane].u_lane.step_sum_q);
+        assert (u_original.g_lane[lane].u_lane.step_sum_i == u_mutant.g_lane[lane].u_lane.step_sum_i);
+        assert (u_original.g_lane[lane].u_lane.step_sum_q == u_mutant.g_lane[lane].u_lane.step_sum_q);
+        assert (u_original.g_lane[lane].u_lane.step_mu == u_mutant.g_lane[lane].u_lane.step_mu);
+        assert (u_original.g_lane[lane].u_lane.write_addr == u_mutant.g_lane[lane].u_lane.write_addr);
       end
       if (u_original.g_lane[lane].u_lane.near_valid) begin
+        assert (u_original.g_lane[lane].u_lane.near_addr == u_mutant.g_lane[lane].u_lane.near_addr);
         assert (u_original.g_lane[lane].u_lane.near_word == u_mutant.g_lane[lane].u_lane.near_word);
-      end
-      if (!u_original.g_lane[lane].u_lane.u_mem.csb0_q) begin
-        assert (u_original.g_lane[lane].u_lane.u_mem.din0_q == u_mutant.g_lane[lane].u_lane.u_mem.din0_q);
-      end
-      if (!u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
-        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.din0_reg ==
-                u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.din0_reg);
       end
     end
   end

@@ -1,6 +1,7 @@
 # Equivalence proofs of the surviving mutants
 
-MUTANT_PROOFS := reference:reference blocker:blocker blocker_start:blocker frame_tx:frame frame_units:frame
+MUTANT_PROOFS := reference:reference blocker:blocker blocker_start:blocker frame_tx:frame:lemma,model,bad \
+                 frame_units:frame:lemma,model,bad
 MUTANTS_OUT = $(BUILD)/mutants
 
 .PHONY: mutant-proofs
@@ -9,7 +10,9 @@ MUTANTS_OUT = $(BUILD)/mutants
 mutant-proofs:
 	@status=0; \
 	for proof in $(MUTANT_PROOFS); do \
-	  env OUT=$(abspath $(MUTANTS_OUT))/$${proof%%:*} tests/mutants/prove.sh $${proof%%:*} $${proof##*:} || status=1; \
+	  name=$$(echo $$proof | cut -d: -f1); copy=$$(echo $$proof | cut -d: -f2); \
+	  tasks=$$(echo $$proof | cut -d: -f3 | tr , ' '); \
+	  env OUT=$(abspath $(MUTANTS_OUT))/$$name TASKS="$${tasks:-proof bad}" tests/mutants/prove.sh $$name $$copy || status=1; \
 	done; \
 	env OUT=$(abspath $(MUTANTS_OUT))/blocker_step tests/mutants/blocker_step.sh || status=1; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: PASS"; else echo "mutant-proofs: FAIL"; fi; \
