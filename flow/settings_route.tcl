@@ -1,18 +1,15 @@
 # Routing settings
 
 # Global routing
-# Capacity held back from the router on each layer, most on met1 where the cell
-# pins and rails sit. The channel between the two western lane memories is the
-# tightest place, with overflow in the horizontal layers at 0.45 and 0.2.
-set route_adjustments {met1 0.35 met2 0.30 met3 0.15 met4 0.10}
+# Capacity held back from the router on each layer, most on met1 and met2 where
+# the cell pins and rails sit. At 0.35, 0.30, 0.15 and 0.10 the router left
+# overflow at the memory pin rows and the channel north of lane 1's memory,
+# and sent a frame clock net 5 mm round them; at these it converges.
+set route_adjustments {met1 0.25 met2 0.25 met3 0.05 met4 0.05}
 set route_congestion_iterations 40
 
 # Overflow left to detailed routing, in gcell edges that are a track short
-# The router leaves 30 to 45 such edges after its 40 iterations, nearly all in
-# the gcell rows that hold the pins of the RX memory and of lane 1's port 1,
-# where a gcell keeps 0 to 3 vertical tracks beside the macro and the pin's
-# net shares it with one more. A hundred more iterations did not clear them.
-set route_overflow_limit 100
+set route_overflow_limit 0
 
 # Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
