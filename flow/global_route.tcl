@@ -22,6 +22,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Sum the overflow in a congestion report and stop over the limit
+# The router writes the report only where overflow is left, so a report of an
+# earlier run must not stand in for it.
+foreach stale [glob -nocomplain $build_dir/5_1_grt_congestion*.rpt] {
+  file delete $stale
+}
 proc check_overflow {report_file limit} {
   set overflow 0
   if {[file exists $report_file]} {
