@@ -187,3 +187,90 @@ route, with less capacity held back, shows what they cost. The next try of
 the stage stopped at once on the overflow gate, which had read the 96 edges
 of the failed run from its report: the router writes no report where no
 overflow is left. The stage now deletes old reports first (``35c13fa``).
+
+Global route with the new adjustments
+-------------------------------------
+
+``make grt`` (flow of ``35c13fa``), 1,225 s: no overflow after the first
+route or after either repair round, no trunk rule taken off::
+
+   grt: overflow 0, limit 0
+   grt: slow setup WNS -0.058 ns, TNS -0.058 ns, hold WNS 0.144 ns
+   grt: fast setup WNS 4.826 ns, TNS 0.000 ns, hold WNS -0.074 ns
+   [INFO RSZ-0039] Resized 2549 instances.
+   [INFO RSZ-0038] Inserted 485 buffers in 443 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   grt: slow setup WNS 0.001 ns, TNS 0.000 ns, hold WNS 0.207 ns
+   grt: fast setup WNS 4.287 ns, TNS 0.000 ns, hold WNS -0.004 ns
+   grt: 123415 cells, 809747 um2, utilization 51.87%
+
+The stage's clock report on its global-route estimates, without the derate::
+
+   clock    corner  sinks    least     mean  largest     skew
+   clk      slow    6877    2.977    3.234    3.942    0.964
+   clk      fast    6877    1.056    1.153    1.377    0.321
+   reg_clk  slow     757    2.874    2.904    2.990    0.116
+
+That is above the 3.2 ns and 0.6 ns at which detailed routing was to start.
+The same global route before repair read 3.658 ns and 0.690 ns in the
+session above, so the repair round and its incremental routes added 0.28 ns
+at the latest sink; which net did it was not found before detailed routing
+was started, because the flow keeps no global-route parasitics after the
+stage (``read_guides`` gives none). Detailed routing was started anyway, to
+read the tree on extracted wires.
+
+Tree stage of this build, ``scripts/clock_report.py --estimate`` on
+``4_cts.odb`` at the slow corner in func mode, with the 5% derate::
+
+   summary slow func: insertion 3.271 ns, skew 0.515 ns, slew 0.485 ns, stages 6 to 7, clk 6889 sinks 3.271 ns skew 0.515 ns, reg_clk 757 sinks 3.082 ns skew 0.124 ns: PASS
+
+.. image:: ../doc/img/ebla_xmc_global_route.png
+   :width: 600
+   :alt: Routing congestion of the global route, red where the demand is highest
+
+The global route's congestion map (the stage's own picture): the register
+block beside the TX column, the TX column and the channel west of lane 1's
+strip are the fullest, with no gcell over its capacity.
+
+Detailed route (stopped)
+------------------------
+
+``make route`` at 12 threads (flow of ``35c13fa``) began with 64,807
+violations and cleared them slowly::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 64807.
+   [INFO DRT-0199]   Number of violations = 45684.
+   [INFO DRT-0199]   Number of violations = 42710.
+   [INFO DRT-0199]   Number of violations = 13640.
+   [INFO DRT-0199]   Number of violations = 6165.
+   ...
+   [INFO DRT-0199]   Number of violations = 851.
+   [INFO DRT-0199]   Number of violations = 725.
+   [INFO DRT-0199]   Number of violations = 599.
+   [INFO DRT-0195] Start 13th optimization iteration.
+
+Iterations 0 to 3 took about 4 minutes each; from iteration 10 on each took
+7 to 10 minutes and cut the count by only 15 to 20%, so at that rate the
+router would have needed about three more hours, without a sign that it
+would reach zero. The stage was stopped in iteration 13, 67 minutes in, as
+not converging. Nothing of it was saved, so the next run starts the stage
+again from the global route. The router writes its violation report only at
+the end, so where the last violations lay is not known. With the capacity held back from the global router lowered from 0.35,
+0.30, 0.15 and 0.10 to 0.25, 0.25, 0.05 and 0.05, the global route converged,
+but its guides ask the detailed router for more than the layers give in the
+fullest places. The next step is a placement that needs less of the west
+channel and the register block's corner, for example with the frame
+controller in a region of its own instead of spread over the TX column and
+the channel, so that the earlier adjustments converge; that has not been
+tried.
+
+Not done in this record
+-----------------------
+
+- No detailed route finished, so there is no extracted figure, no ECO, no
+  sign-off run, no clock report on extracted wires and no idle power of the
+  current flow.
+- The latest clock sink on the global route (3.942 ns, 0.28 ns later than
+  before the stage's repair) was not traced.
+- The trunk rule is on 42 nets, not on all 207 clock nets above the leaves.

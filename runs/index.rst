@@ -249,3 +249,14 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 791,503 after the tree's repair
      - 012_regions_and_clock_distribution
+   * - Register block beside the TX column, trunk rule on 42 nets, global
+       route adjustments 0.25, 0.25, 0.05 and 0.05
+     - 46efdec RTL, flow of 35c13fa
+     - global route converged; detailed route stopped unfinished
+     - +0.001 (global route)
+     - 0.000
+     - -0.004 (ff, global route)
+     - 0
+     - 599 in iteration 13, stopped
+     - 809,747 after the global route's repair
+     - 015_register_block_region
