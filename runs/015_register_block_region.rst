@@ -265,12 +265,37 @@ controller in a region of its own instead of spread over the TX column and
 the channel, so that the earlier adjustments converge; that has not been
 tried.
 
+After the detailed route was stopped, a global route of the tree's database
+with adjustments between the two sets (0.30, 0.28, 0.10 and 0.07), in a
+session of its own at 6 threads, left overflow and a late clock again::
+
+   Total          2048909        683240           33.35%             3 /  6 / 103
+   tree (global route diag): clk      slow    6877    2.937    3.240    3.840    0.903
+
+At the one setting tried between the two, the global router again left
+overflow and sent a clock net round it, so on this placement the adjustments
+trade the global route's overflow against the detailed route's violations;
+only three settings were tried.
+
+A global route of the stage's own database (``5_1_grt.odb``) run again in a
+session of its own, at 8 threads with the flow's adjustments, put the latest
+``clk`` sinks on lane 1's port 1 read registers, held at that memory's pins
+in the crowded row north of it::
+
+   late g_lane[1].u_lane.u_mem.rdata1[1]$_DFF_P_/CLK 3.717
+   late g_lane[1].u_lane.u_mem.rdata1[3]$_DFF_P_/CLK 3.717
+
+That route is not the stage's (3.942 ns there), and the path from the clock
+pin to these registers was not reported, so which stage of the tree is late
+there is still to be read.
+
 Not done in this record
 -----------------------
 
 - No detailed route finished, so there is no extracted figure, no ECO, no
   sign-off run, no clock report on extracted wires and no idle power of the
   current flow.
-- The latest clock sink on the global route (3.942 ns, 0.28 ns later than
-  before the stage's repair) was not traced.
+- The stage of the tree that makes lane 1's port 1 read registers the latest
+  sinks on the global route was not found, nor why the stage's repair added
+  0.28 ns.
 - The trunk rule is on 42 nets, not on all 207 clock nets above the leaves.
