@@ -566,8 +566,8 @@ floorplan follows the data flow from west to east.
    * - West column, south
      - RX delay memory, flipped so that its port-0 edge faces north
    * - East of the west column
-     - Lane memories in two rows about a central channel (the upper row takes
-       the odd lane), port 1 facing the channel
+     - The TX column, then the lane memories in two rows about a central
+       channel (the upper row takes the odd lane), port 1 facing the channel
    * - Central channel
      - Reference former and its delay line among the lanes, then the lane sum
        and subtractor at the east end, beside the output pins
@@ -601,10 +601,10 @@ registers are then moved next to their memory pins and held there.
    * - TX envelope
      - ``u_tx``
      - column east of the west memories, from the blocker memory north (713 to
-       1004, 610 to 1610)
+       1113, 610 to 1610)
    * - West
      - ``u_blk`` and the RX delay wrapper
-     - band between the RX and blocker memories (10 to 1004, 452 to 600)
+     - band between the RX and blocker memories (10 to 1113, 452 to 600)
    * - Lane 0 and lane 2
      - ``g_lane[0]``, ``g_lane[2]``
      - strip east of the lane's memory, from the channel's middle north
@@ -622,6 +622,12 @@ registers are then moved next to their memory pins and held there.
      - ``u_regs``
      - the gap east of the blocker memory and south of the TX memory, west of
        the TX column (520 to 713, 610 to 1175)
+
+The TX column takes 45% of the width east of the west column (420 um), and
+the gaps east of the two lane columns share the rest (257 um each). With
+three equal gaps of 311 um, the TX region filled to 0.44 at global placement
+and its bins to 0.7 to 0.88 after repair, and detailed routing could not clear
+the met1 shorts there. At 420 um the regions fill to between 0.26 and 0.35.
 
 The frame controller and the remaining control registers have no region.
 The register block's nets are mostly the 512 TX model taps, read by the TX

@@ -15,9 +15,13 @@ read_constraints $::env(SDC_FILE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route with the guides of global routing
+# Route with the guides of global routing. The first route runs up to the
+# router's own limit of 64 iterations: on the register block region's
+# placement it still had 599 violations in iteration 13, falling by 15 to 20%
+# an iteration, so 30 may stop short. Later rounds route only small changes.
+set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+  -droute_end_iter $first_route_end_iteration -verbose 1
 write_db $build_dir/5_2_route_drt.odb
 
 # Repair antennas that the wires break, and route the diodes in

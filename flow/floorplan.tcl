@@ -192,14 +192,15 @@ place_memory $blocker_macro $west_x $blocker_y $blocker_orient
 # RX delay flipped so that port 0 faces north
 place_memory $rx_macro $west_x $rx_y $rx_orient
 
-# Lane columns east of the west column, with equal channels
+# Lane columns east of the TX column, with equal gaps east of each
 set west_column_right [expr {$west_x + max($tx_width, $blocker_width, $rx_width)}]
 lassign [macro_size $lane_macro(0)] lane_width lane_height
 set columns [expr {($lanes + 1) / 2}]
 set east_free [expr {$core_x1 - $west_column_right - $columns * $lane_width}]
-set column_gap [expr {$east_free / ($columns + 1)}]
-if {$column_gap < $channel_min} {
-  utl::error FLW 6 "Lane channels are [format %.1f $column_gap] um wide, below $channel_min um."
+set tx_column [expr {$tx_column_share * $east_free}]
+set column_gap [expr {($east_free - $tx_column) / $columns}]
+if {min($column_gap, $tx_column) < $channel_min} {
+  utl::error FLW 6 "Lane channels are [format %.1f [expr {min($column_gap, $tx_column)}]] um wide, below $channel_min um."
 }
 
 # Lane rows about the central channel
@@ -215,7 +216,7 @@ if {$upper_top > $core_y1 - $macro_halo} {
 # The upper row takes lane 0 of each column, so it holds the odd lane
 for {set i 0} {$i < $lanes} {incr i} {
   set column [expr {$i / 2}]
-  set x [snap_x [expr {$west_column_right + $column_gap + $column * ($lane_width + $column_gap)}]]
+  set x [snap_x [expr {$west_column_right + $tx_column + $column * ($lane_width + $column_gap)}]]
   if {$i % 2 == 0} {
     place_memory $lane_macro($i) $x [expr {$upper_top - $lane_height}] $upper_lane_orient
   } else {
@@ -414,6 +415,7 @@ puts $report "cell_area_scan_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 puts $report "lanes $lanes"
+puts $report "tx_column_um [format %.1f $tx_column]"
 puts $report "channel_um [format %.1f $column_gap]"
 puts $report "pins [llength $placed_ports]"
 close $report

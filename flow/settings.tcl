@@ -27,6 +27,12 @@ set macro_grid_y 6.9
 set macro_top_offset 0.8
 set macro_grid_x 0.46
 set lane_channel_share 0.45
+# The TX column east of the west memories takes this share of the width east
+# of the west column, the gaps east of each lane column the rest. With equal
+# gaps the TX unit's region filled to 0.44 at global placement and 0.7 to 0.88
+# in 50 um bins after repair, where detailed routing could not clear its met1
+# shorts.
+set tx_column_share 0.45
 set lane_south_share 0.30
 set mouth_depth 30.0
 set mouth_gap_max 250.0
