@@ -5,7 +5,7 @@ The pass of runs/006 left global routing overflow round the southern western
 lane memory and in the channel north of it, where the clock hub stood. This
 pass lowered the placer's target density from 0.35 to 0.30 and moved the hub
 to 0.62 of the core's width, east of that channel. It ran on the RTL of
-``2fa6a73`` (``make cts VARIANT=d30``, then the global route stage run by hand
+``2fa6a73`` (``make cts VARIANT=d30``, then the global route stage run on its own
 on ``build/d30``), before the idle-power change of ``46efdec``.
 
 ::

@@ -274,7 +274,7 @@ Each part has a negative control, and the start part a second one:
 - ``seed`` of the start part runs the mutant from zeros except for memory
   word 0 of both copies, which starts at ``32'h1``. The write before the
   second edge then clears byte 0 on the mutant side only, so this control
-  shows that the check sees the memory contents. It is run by hand
+  shows that the check sees the memory contents. It is run on its own
   (``sby -f blocker_start.sby seed`` on the job as ``prove.sh`` writes it),
   because ``prove.sh`` runs only ``proof`` and ``bad``.
 
@@ -467,7 +467,7 @@ The first of these is the last frame line of the ``frame_tx`` equivalence
 run, the second the size of ``frame_units`` after ``scorr -c``. The last
 three come from one run of ``prove.sh frame_tx`` with a
 120 s limit, which checked the script from ``lemma`` to ``bad``. The two
-long equivalence runs were made by hand with the same ABC commands, without
+long equivalence runs were made separately with the same ABC commands, without
 ``orpos``.
 
 On the way there, these runs failed or stayed open:
@@ -510,3 +510,223 @@ What is open for survivor 95:
   so none was written.
 - The ``blocker`` job still lost its ``BLOCKER_EQUAL`` helpers to
   ``chformal``, as described above.
+
+Clock enable and blocker proofs with the arithmetic cut out
+-----------------------------------------------------------
+
+The quick failure of ``ind -F 3`` after ``scorr -c`` was read above as a
+missing invariant between the sides. Read back, the failing state is no state
+of the miter. A counterexample to induction of the ``frame_tx`` AIG after
+``scorr -c`` (two frames written as DIMACS and solved by ``z3 -dimacs``, with
+the latches named by their index before ``scorr``) failed the ``model_q``
+compare in a state in which the two frame copies disagreed, although every
+frame register is compared. ``scorr`` merges nodes that are equal in every
+reachable state, so such a compare becomes constant while the flops behind it
+stay apart, and induction on the reduced AIG no longer sees it. With the same
+inputs on the full AIG the query is unsatisfiable (5 s). Without fixed inputs
+the full query had no answer after 10 minutes, because every compare between
+the sides leads through two copies of the product, accumulator and square
+trees, which a SAT solver does not merge.
+
+The arithmetic is therefore cut out of these jobs. ``arith_stand_in.sv``
+replaces ``xmc_compressor`` and ``xmc_adder`` by modules whose outputs are
+free in every step (undriven wires that the job exposes as inputs), and the
+miter assumes, for every instance, that the original and the mutant side give
+equal outputs in a step in which their inputs are equal. The real trees meet
+that assumption, so a proof with the stand-ins holds for the real design. It
+gives up every fact about the value of a sum, and no compare or invariant of
+these jobs needs one. ``lemma`` proves the invariants of each side on the same
+cut design, and each job keeps its negative control on it.
+
+With the trees gone, ``smtbmc`` k-induction decides the compares of
+``frame_tx`` and, when it fails, writes a counterexample to induction with
+names (``trace_induct.vcd``). Each clock enable job now has three tasks,
+which ``prove.sh`` runs in turn and judges by their SBY status alone. The
+``model`` task and the hand-run ABC step are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it checks
+     - Engine
+   * - ``lemma``
+     - the invariants of each side, with the compares between the sides
+       removed
+     - ``smtbmc z3``, k-induction of depth 3
+   * - ``equivalence``
+     - the compares and the invariants between the sides, with the invariants
+       of each side as assumptions
+     - ``smtbmc z3``, k-induction of depth 2
+   * - ``bad``
+     - the control copy, as before
+     - ``abc bmc3``
+
+Invariants that changed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``frame_tx`` needed none: the invariants written before are inductive once
+the trees are cut out. Eight counterexamples to induction of ``frame_units``
+(``smtbmc yices`` on the ``equivalence`` model, 9 to 20 minutes each) were
+read from their traces and fixed. Each starts from a state that the
+invariants did not yet exclude and that, by the reasoning below, no run from
+the start reaches:
+
+- The lane invariants of each side allowed a valid tap in every bypass frame
+  and at any point of the sweep. A valid tap of stage s now needs a cancel
+  frame, a drain count of at least 16 - s, or the sweep with its address
+  between s and 15 + s while cancel mode lasts or a bypass frame runs that
+  started at sweep address 16 or later. Three new invariants of each side
+  carry this: a frame that runs during the sweep has a frame cycle of at most
+  the sweep address, a bypass frame in cycle c has a drain count of at most
+  15 - c, and outside a frame and outside cancel mode the drain count is
+  zero. Three further counterexamples of ``lemma`` itself (``smtbmc z3``,
+  under a minute each) showed the states that these exclude.
+- The check that the original's port 0 wrapper is idle while the mutant
+  trails by the late sweep write is false. A window access after a bypass
+  frame start clocks both lanes. At that edge the mutant's macro takes the
+  late write and both wrappers take the window access, so the original's
+  wrapper is busy while the mutant still trails. The check now splits at the
+  mutant's lane clock. Before that edge no frame, drain or sweep has come,
+  the original's wrapper is idle, neither wrapper holds a read, and the
+  mutant's macro does not hold the late write. After it both wrappers hold
+  the same access, and the mutant's macro has taken the late write and no
+  read.
+
+The ``blocker`` job kept its compare and its control, and its helpers were
+rewritten:
+
+- The 33 register compares are written out instead of through a macro, so
+  ``chformal`` keeps them. The proof task holds 36 assertions where it held
+  3. With the real arithmetic and ``abc orpos; pdr`` it still ran out of its
+  20 minutes.
+- The helpers now hold in every step instead of from the second clock edge,
+  and the edge counter is gone. Every flop, latch and memory word agrees
+  between the sides, and the macro's captured mask differs only as 4'h0
+  against 4'h1. While the wrapper's mask flop is not 4'hf, it, the data flop
+  and the captured mask are zero. While the captured mask is not 4'hf, it and
+  the captured data are zero and byte 0 of every word of the original memory
+  is zero. Without the captured mask in the first of these rules, induction
+  failed (``smtbmc yices``, after 20 minutes).
+- The arithmetic of ``xmc_blocker`` is cut out as in the clock enable jobs,
+  and the engine is ``smtbmc z3`` at depth 2.
+
+Runs
+~~~~
+
+``make mutant-proofs BUILD=/var/cache/ebla_xmc/mut95`` ran ``reference``,
+``blocker``, ``blocker_start`` and ``frame_tx`` on their final files and was
+stopped in the ``frame_units`` lemma, because the lane invariants
+were changed again while it ran. ``frame_units`` was then run by ``prove.sh``
+in the same folder on its final files, and ``blocker_step``, the last job of
+the target, had been run by ``blocker_step.sh`` on the same files before.
+One proof ran at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Result
+     - Time
+   * - ``reference`` ``proof``
+     - PASS (``abc pdr``)
+     - 18 s
+   * - ``reference`` ``bad``
+     - FAIL as expected, filter operand compare at step 69
+     - 67 s
+   * - ``blocker`` ``proof``
+     - undecided: base case passed, induction stopped at the 1200 s limit
+       (``smtbmc z3``)
+     - 1201 s
+   * - ``blocker`` ``bad``
+     - FAIL as expected, ``blocker`` compare in frame 43
+     - 53 s
+   * - ``blocker_start`` ``proof``
+     - PASS, 9 steps
+     - 234 s
+   * - ``blocker_start`` ``bad``
+     - FAIL as expected in frame 3
+     - 114 s
+   * - ``frame_tx`` ``lemma``
+     - PASS, k-induction, 46 invariants
+     - 1 s
+   * - ``frame_tx`` ``equivalence``
+     - PASS, k-induction, 104 assertions under 65 assumptions
+     - 25 s
+   * - ``frame_tx`` ``bad``
+     - FAIL as expected, memory access compares at step 10
+     - 10 s
+   * - ``frame_units`` ``lemma``
+     - PASS, k-induction
+     - 10 s
+   * - ``frame_units`` ``equivalence``
+     - undecided: base case passed, induction stopped at the 1200 s limit
+       (``smtbmc z3``)
+     - 1201 s
+   * - ``frame_units`` ``bad``
+     - FAIL as expected, ``lane_win_rdata`` compare in frame 5
+     - 22 s
+   * - ``blocker_step``, mutant and ``bad``
+     - 15913 pairs proven; the control leaves 1 pair unproven
+     - 178 s and about 3 minutes
+
+Lines from the logs::
+
+   frame_tx equivalence: summary: engine_0 (smtbmc z3) returned pass for induction
+   frame_tx equivalence: DONE (PASS, rc=0)
+   frame_tx bad: summary:   failed assertion frame_tx_miter._witness_.assert_1745 at frame_tx_miter.sv:257.5-257.113 step 10
+   blocker proof FAIL (TIMEOUT 8 129), see /var/cache/ebla_xmc/mut95/mutants/blocker/blocker_proof.log
+   blocker bad: engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 43.
+   prove: frame_units equivalence FAIL (TIMEOUT 8 59), see .../frame_units_equivalence.log
+   frame_units bad: engine_0: Output 1 of miter "model/design_aiger" was asserted in frame 5.
+   ind9: summary:   failed assertion frame_units_miter._witness_.assert_7633 at frame_units_miter.sv:188.7-189.78
+
+The ``lemma`` task fails on the control copy as well: with
+``xmc_frame_bad.sv`` in place of the mutant, the ``frame_tx`` lemma ends
+with a failed induction step on the pipeline drain check
+(``frame_tx_side.sv`` line 187). This run was made on its own, on the job file
+that ``prove.sh`` writes.
+
+Run time and limits
+~~~~~~~~~~~~~~~~~~~
+
+The equivalence step of ``prove.sh`` and its 900 s limit
+(``EQUIVALENCE_TIME``) are gone. Every proof task now ends at the SBY limit
+in its job file (1200 s for ``lemma``, ``equivalence`` and the ``blocker``
+proof), and the limits are unchanged. On the final files the target takes
+about 57 minutes by the times above, of which the two undecided proofs take
+40. A k-induction task runs its base case and its induction step side by
+side, so the target now uses two processes at a time.
+
+What is open
+~~~~~~~~~~~~
+
+- The whole-design ``blocker`` proof is still undecided at its limit, so
+  ``make mutant-proofs`` fails there. With the helpers written out it failed
+  on ``abc orpos; pdr`` (20 minutes) and on ``smtbmc z3`` after the rewrite
+  (20 minutes). ``smtbmc yices`` found the counterexample to induction that
+  led to the last rule above in 20 minutes; with that rule it was not run
+  again. ``abc pdr`` on the cut design had proven 9 of its outputs after 11
+  minutes when it was stopped, and ``scorr -c`` on its AIG (34,602 latches)
+  had not ended after 8 minutes. Survivor 97 still rests on the two parts
+  above and their reasoning.
+- The ``frame_units`` equivalence is still undecided at its limit, so
+  survivor 95 is not proven and ``make mutant-proofs`` fails there as well.
+  The last run of the ``equivalence`` model with ``smtbmc yices`` (954 s,
+  ``ind9`` in the log line above) ended in a ninth counterexample to
+  induction, on the port 1 access and record compares
+  (``frame_units_miter.sv`` lines 188 to 191). It was not analysed within
+  the time of this run. The counterexamples so far have come at 9 to 20
+  minutes each, and ``smtbmc z3`` does not decide the task within 1200 s
+  even where ``smtbmc yices`` finds a counterexample.
+- The stand-ins cut out every sum, so these proofs show the equivalence for
+  any arithmetic that gives equal outputs for equal inputs in one step. They
+  do not check the arithmetic, which no mutant here changes.
+- The controls fail on memory access and output compares in the control
+  scenario. No control has been run that differs in a sum alone, so the ties
+  are not seen to pass a difference on to a compare.
+- The counterexamples to induction were read from the traces; the
+  scripts that named the latches of the ``scorr`` AIG and posed the DIMACS
+  queries were scratch tools and are not part of ``tests/mutants``.
+- The sign-off command cannot take a project proof, so survivors 95 and 97
+  still count as survivors in its figures.

@@ -109,7 +109,7 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 006_global_route
    * - Tree and global route at density 0.30, hub east (``VARIANT=d30``)
      - 2fa6a73 RTL, flow of ea911dc
-     - global route (stage run by hand)
+     - global route (stage run on its own)
      - -0.463 (before repair)
      - -2.448 (before repair)
      - -0.053 (before repair)

@@ -152,69 +152,100 @@ module blocker_miter #(
     assert (blocker_original == blocker_mutant);
   end
 
-  // Helper invariants, proven with the rest. From the start of zeros the
-  // wrapper's mask flop reads 0 until the first edge, so the macro can take
-  // one write with byte 0 masked on the original side and unmasked on the
-  // mutant side. That write carries a zero byte onto a zero byte. From the
-  // second clock edge on, the two sides hold the same state in every flop,
-  // latch and memory word, and the mask flop holds 4'hf.
-`ifndef CONTROL_SCENARIO
-  logic [1:0] edges;
-  logic       settled;
-  logic       memory_equal;
-
-  always_ff @(posedge clk) begin
-    if (edges != 2'd2) begin
-      edges <= edges + 2'd1;
+  // Give equal sums for equal inputs
+  always_comb begin
+    if (u_original.u_phase.a == u_mutant.u_phase.a && u_original.u_phase.b == u_mutant.u_phase.b &&
+        u_original.u_phase.carry_in == u_mutant.u_phase.carry_in) begin
+      assume (u_original.u_phase.sum == u_mutant.u_phase.sum);
+    end
+    if (u_original.u_mix_tree.operands == u_mutant.u_mix_tree.operands) begin
+      assume (u_original.u_mix_tree.sum == u_mutant.u_mix_tree.sum);
+      assume (u_original.u_mix_tree.carry == u_mutant.u_mix_tree.carry);
+    end
+    if (u_original.u_mix_adder.a == u_mutant.u_mix_adder.a && u_original.u_mix_adder.b == u_mutant.u_mix_adder.b &&
+        u_original.u_mix_adder.carry_in == u_mutant.u_mix_adder.carry_in) begin
+      assume (u_original.u_mix_adder.sum == u_mutant.u_mix_adder.sum);
     end
   end
 
-  assign settled = edges == 2'd2;
+  for (genvar part = 0; part < 2; part++) begin : g_loop_tie
+    always_comb begin
+      if (u_original.g_loop[part].u_loop_tree.operands == u_mutant.g_loop[part].u_loop_tree.operands) begin
+        assume (u_original.g_loop[part].u_loop_tree.sum == u_mutant.g_loop[part].u_loop_tree.sum);
+        assume (u_original.g_loop[part].u_loop_tree.carry == u_mutant.g_loop[part].u_loop_tree.carry);
+      end
+      if (u_original.g_loop[part].u_loop_adder.a == u_mutant.g_loop[part].u_loop_adder.a &&
+          u_original.g_loop[part].u_loop_adder.b == u_mutant.g_loop[part].u_loop_adder.b &&
+          u_original.g_loop[part].u_loop_adder.carry_in == u_mutant.g_loop[part].u_loop_adder.carry_in) begin
+        assume (u_original.g_loop[part].u_loop_adder.sum == u_mutant.g_loop[part].u_loop_adder.sum);
+      end
+    end
+  end
 
-`define BLOCKER_EQUAL(name) assert (u_original.name == u_mutant.name);
+  // Helper invariants, proven with the rest. The wrapper's mask flop and the
+  // macro's captured mask hold their start value of zero until the first
+  // clock edge, and the macro takes the mutated pin at that edge. Until the
+  // second edge the macro can then write byte 0 on the mutant side alone,
+  // with the start value of the data flop, zero, onto a byte that still
+  // holds zero on both sides. Every other flop, latch and memory word agrees
+  // between the sides in every step.
+`ifndef CONTROL_SCENARIO
+  logic memory_equal;
+  logic low_bytes_zero;
 
   always_comb begin
     memory_equal = 1'b1;
+    low_bytes_zero = 1'b1;
     for (int word = 0; word < 256; word++) begin
       memory_equal &= u_original.u_mem.u_macro.mem[word] == u_mutant.u_mem.u_macro.mem[word];
+      low_bytes_zero &= u_original.u_mem.u_macro.mem[word][7:0] == 8'd0;
     end
-    if (settled) begin
-      assert (memory_equal);
-      assert (u_original.u_mem.wmask0_q == 4'hf);
-      `BLOCKER_EQUAL(acc)
-      `BLOCKER_EQUAL(blocker)
-      `BLOCKER_EQUAL(cosine)
-      `BLOCKER_EQUAL(estimate)
-      `BLOCKER_EQUAL(fill)
-      `BLOCKER_EQUAL(lo_operand)
-      `BLOCKER_EQUAL(low_mask)
-      `BLOCKER_EQUAL(mix_operand)
-      `BLOCKER_EQUAL(mix_sum)
-      `BLOCKER_EQUAL(mixed)
-      `BLOCKER_EQUAL(negative_sine)
-      `BLOCKER_EQUAL(operand_first)
-      `BLOCKER_EQUAL(operand_valid)
-      `BLOCKER_EQUAL(phase)
-      `BLOCKER_EQUAL(read_hit)
-      `BLOCKER_EQUAL(shift_select)
-      `BLOCKER_EQUAL(sine)
-      `BLOCKER_EQUAL(step)
-      `BLOCKER_EQUAL(step_run)
-      `BLOCKER_EQUAL(write_pointer)
-      `BLOCKER_EQUAL(u_cg_frame.u_cell.u_gate.enable)
-      `BLOCKER_EQUAL(u_mem.csb0_q)
-      `BLOCKER_EQUAL(u_mem.web0_q)
-      `BLOCKER_EQUAL(u_mem.wmask0_q)
-      `BLOCKER_EQUAL(u_mem.addr0_q)
-      `BLOCKER_EQUAL(u_mem.din0_q)
-      `BLOCKER_EQUAL(u_mem.rdata0)
-      `BLOCKER_EQUAL(u_mem.u_macro.csb0_reg)
-      `BLOCKER_EQUAL(u_mem.u_macro.web0_reg)
-      `BLOCKER_EQUAL(u_mem.u_macro.wmask0_reg)
-      `BLOCKER_EQUAL(u_mem.u_macro.addr0_reg)
-      `BLOCKER_EQUAL(u_mem.u_macro.din0_reg)
-      `BLOCKER_EQUAL(u_mem.u_macro.dout0)
+    assert (memory_equal);
+    assert (u_mutant.u_mem.u_macro.wmask0_reg == u_original.u_mem.u_macro.wmask0_reg ||
+            (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_mutant.u_mem.u_macro.wmask0_reg == 4'h1));
+    if (u_original.u_mem.wmask0_q != 4'hf) begin
+      assert (u_original.u_mem.wmask0_q == 4'h0 && u_original.u_mem.din0_q == 32'd0);
+      assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0);
     end
+    if (u_original.u_mem.u_macro.wmask0_reg != 4'hf) begin
+      assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_original.u_mem.u_macro.din0_reg == 32'd0);
+      assert (low_bytes_zero);
+    end
+  end
+
+  always_comb begin
+    assert (u_original.acc == u_mutant.acc);
+    assert (u_original.blocker == u_mutant.blocker);
+    assert (u_original.cosine == u_mutant.cosine);
+    assert (u_original.estimate == u_mutant.estimate);
+    assert (u_original.fill == u_mutant.fill);
+    assert (u_original.lo_operand == u_mutant.lo_operand);
+    assert (u_original.low_mask == u_mutant.low_mask);
+    assert (u_original.mix_operand == u_mutant.mix_operand);
+    assert (u_original.mix_sum == u_mutant.mix_sum);
+    assert (u_original.mixed == u_mutant.mixed);
+    assert (u_original.negative_sine == u_mutant.negative_sine);
+    assert (u_original.operand_first == u_mutant.operand_first);
+    assert (u_original.operand_valid == u_mutant.operand_valid);
+    assert (u_original.phase == u_mutant.phase);
+    assert (u_original.read_hit == u_mutant.read_hit);
+    assert (u_original.shift_select == u_mutant.shift_select);
+    assert (u_original.sine == u_mutant.sine);
+    assert (u_original.step == u_mutant.step);
+    assert (u_original.step_run == u_mutant.step_run);
+    assert (u_original.write_pointer == u_mutant.write_pointer);
+    assert (u_original.u_cg_frame.u_cell.u_gate.enable == u_mutant.u_cg_frame.u_cell.u_gate.enable);
+    assert (u_original.u_mem.csb0_q == u_mutant.u_mem.csb0_q);
+    assert (u_original.u_mem.web0_q == u_mutant.u_mem.web0_q);
+    assert (u_original.u_mem.wmask0_q == u_mutant.u_mem.wmask0_q);
+    assert (u_original.u_mem.addr0_q == u_mutant.u_mem.addr0_q);
+    assert (u_original.u_mem.din0_q == u_mutant.u_mem.din0_q);
+    assert (u_original.u_mem.rdata0 == u_mutant.u_mem.rdata0);
+    assert (u_original.u_mem.u_macro.csb0_reg == u_mutant.u_mem.u_macro.csb0_reg);
+    assert (u_original.u_mem.u_macro.web0_reg == u_mutant.u_mem.u_macro.web0_reg);
+    assert (u_original.u_mem.u_macro.addr0_reg == u_mutant.u_mem.u_macro.addr0_reg);
+    assert (u_original.u_mem.u_macro.din0_reg == u_mutant.u_mem.u_macro.din0_reg);
+    assert (u_original.u_mem.u_macro.dout0 == u_mutant.u_mem.u_macro.dout0);
   end
 `endif
 

@@ -210,6 +210,46 @@ module frame_tx_miter #(
   end
 `endif
 
+  // Give equal sums for equal inputs
+  for (genvar product = 0; product < 4; product++) begin : g_product_tie
+    always_comb begin
+      if (u_original.u_tx.g_product[product].u_tree.operands == u_mutant.u_tx.g_product[product].u_tree.operands) begin
+        assume (u_original.u_tx.g_product[product].u_tree.sum == u_mutant.u_tx.g_product[product].u_tree.sum);
+        assume (u_original.u_tx.g_product[product].u_tree.carry == u_mutant.u_tx.g_product[product].u_tree.carry);
+      end
+    end
+  end
+
+  always_comb begin
+    if (u_original.u_tx.u_acc_tree_i.operands == u_mutant.u_tx.u_acc_tree_i.operands) begin
+      assume (u_original.u_tx.u_acc_tree_i.sum == u_mutant.u_tx.u_acc_tree_i.sum);
+      assume (u_original.u_tx.u_acc_tree_i.carry == u_mutant.u_tx.u_acc_tree_i.carry);
+    end
+    if (u_original.u_tx.u_acc_tree_q.operands == u_mutant.u_tx.u_acc_tree_q.operands) begin
+      assume (u_original.u_tx.u_acc_tree_q.sum == u_mutant.u_tx.u_acc_tree_q.sum);
+      assume (u_original.u_tx.u_acc_tree_q.carry == u_mutant.u_tx.u_acc_tree_q.carry);
+    end
+    if (u_original.u_tx.u_square_tree.operands == u_mutant.u_tx.u_square_tree.operands) begin
+      assume (u_original.u_tx.u_square_tree.sum == u_mutant.u_tx.u_square_tree.sum);
+      assume (u_original.u_tx.u_square_tree.carry == u_mutant.u_tx.u_square_tree.carry);
+    end
+    if (u_original.u_tx.u_resolve_i.a == u_mutant.u_tx.u_resolve_i.a &&
+        u_original.u_tx.u_resolve_i.b == u_mutant.u_tx.u_resolve_i.b &&
+        u_original.u_tx.u_resolve_i.carry_in == u_mutant.u_tx.u_resolve_i.carry_in) begin
+      assume (u_original.u_tx.u_resolve_i.sum == u_mutant.u_tx.u_resolve_i.sum);
+    end
+    if (u_original.u_tx.u_resolve_q.a == u_mutant.u_tx.u_resolve_q.a &&
+        u_original.u_tx.u_resolve_q.b == u_mutant.u_tx.u_resolve_q.b &&
+        u_original.u_tx.u_resolve_q.carry_in == u_mutant.u_tx.u_resolve_q.carry_in) begin
+      assume (u_original.u_tx.u_resolve_q.sum == u_mutant.u_tx.u_resolve_q.sum);
+    end
+    if (u_original.u_tx.u_magnitude.a == u_mutant.u_tx.u_magnitude.a &&
+        u_original.u_tx.u_magnitude.b == u_mutant.u_tx.u_magnitude.b &&
+        u_original.u_tx.u_magnitude.carry_in == u_mutant.u_tx.u_magnitude.carry_in) begin
+      assume (u_original.u_tx.u_magnitude.sum == u_mutant.u_tx.u_magnitude.sum);
+    end
+  end
+
   // Require the same memory accesses on both sides, and give equal reads
   always_comb begin
     assume (u_original.u_tx.u_mem.u_macro.u_stand_in.read_data0 == u_mutant.u_tx.u_mem.u_macro.u_stand_in.read_data0);

@@ -80,6 +80,82 @@ module frame_units_miter #(
     assert (win_rdata_original == win_rdata_mutant);
   end
 
+  // Give equal sums for equal inputs
+  always_comb begin
+    if (u_original.u_ref.u_tree.operands == u_mutant.u_ref.u_tree.operands) begin
+      assume (u_original.u_ref.u_tree.sum == u_mutant.u_ref.u_tree.sum);
+      assume (u_original.u_ref.u_tree.carry == u_mutant.u_ref.u_tree.carry);
+    end
+    if (u_original.u_ref.u_product.a == u_mutant.u_ref.u_product.a &&
+        u_original.u_ref.u_product.b == u_mutant.u_ref.u_product.b &&
+        u_original.u_ref.u_product.carry_in == u_mutant.u_ref.u_product.carry_in) begin
+      assume (u_original.u_ref.u_product.sum == u_mutant.u_ref.u_product.sum);
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_tie
+    always_comb begin
+      if (u_original.g_lane[lane].u_lane.u_tree_i.operands == u_mutant.g_lane[lane].u_lane.u_tree_i.operands) begin
+        assume (u_original.g_lane[lane].u_lane.u_tree_i.sum == u_mutant.g_lane[lane].u_lane.u_tree_i.sum);
+        assume (u_original.g_lane[lane].u_lane.u_tree_i.carry == u_mutant.g_lane[lane].u_lane.u_tree_i.carry);
+      end
+      if (u_original.g_lane[lane].u_lane.u_tree_q.operands == u_mutant.g_lane[lane].u_lane.u_tree_q.operands) begin
+        assume (u_original.g_lane[lane].u_lane.u_tree_q.sum == u_mutant.g_lane[lane].u_lane.u_tree_q.sum);
+        assume (u_original.g_lane[lane].u_lane.u_tree_q.carry == u_mutant.g_lane[lane].u_lane.u_tree_q.carry);
+      end
+      if (u_original.g_lane[lane].u_lane.u_product_i.a == u_mutant.g_lane[lane].u_lane.u_product_i.a &&
+          u_original.g_lane[lane].u_lane.u_product_i.b == u_mutant.g_lane[lane].u_lane.u_product_i.b &&
+          u_original.g_lane[lane].u_lane.u_product_i.carry_in == u_mutant.g_lane[lane].u_lane.u_product_i.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_product_i.sum == u_mutant.g_lane[lane].u_lane.u_product_i.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_product_q.a == u_mutant.g_lane[lane].u_lane.u_product_q.a &&
+          u_original.g_lane[lane].u_lane.u_product_q.b == u_mutant.g_lane[lane].u_lane.u_product_q.b &&
+          u_original.g_lane[lane].u_lane.u_product_q.carry_in == u_mutant.g_lane[lane].u_lane.u_product_q.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_product_q.sum == u_mutant.g_lane[lane].u_lane.u_product_q.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_acc_i.a == u_mutant.g_lane[lane].u_lane.u_acc_i.a &&
+          u_original.g_lane[lane].u_lane.u_acc_i.b == u_mutant.g_lane[lane].u_lane.u_acc_i.b &&
+          u_original.g_lane[lane].u_lane.u_acc_i.carry_in == u_mutant.g_lane[lane].u_lane.u_acc_i.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_acc_i.sum == u_mutant.g_lane[lane].u_lane.u_acc_i.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_acc_q.a == u_mutant.g_lane[lane].u_lane.u_acc_q.a &&
+          u_original.g_lane[lane].u_lane.u_acc_q.b == u_mutant.g_lane[lane].u_lane.u_acc_q.b &&
+          u_original.g_lane[lane].u_lane.u_acc_q.carry_in == u_mutant.g_lane[lane].u_lane.u_acc_q.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_acc_q.sum == u_mutant.g_lane[lane].u_lane.u_acc_q.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_pair_sum.a == u_mutant.g_lane[lane].u_lane.u_pair_sum.a &&
+          u_original.g_lane[lane].u_lane.u_pair_sum.b == u_mutant.g_lane[lane].u_lane.u_pair_sum.b &&
+          u_original.g_lane[lane].u_lane.u_pair_sum.carry_in == u_mutant.g_lane[lane].u_lane.u_pair_sum.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_pair_sum.sum == u_mutant.g_lane[lane].u_lane.u_pair_sum.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_pair_difference.a == u_mutant.g_lane[lane].u_lane.u_pair_difference.a &&
+          u_original.g_lane[lane].u_lane.u_pair_difference.b == u_mutant.g_lane[lane].u_lane.u_pair_difference.b &&
+          u_original.g_lane[lane].u_lane.u_pair_difference.carry_in == u_mutant.g_lane[lane].u_lane.u_pair_difference.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_pair_difference.sum == u_mutant.g_lane[lane].u_lane.u_pair_difference.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_biased_i.a == u_mutant.g_lane[lane].u_lane.u_biased_i.a &&
+          u_original.g_lane[lane].u_lane.u_biased_i.b == u_mutant.g_lane[lane].u_lane.u_biased_i.b &&
+          u_original.g_lane[lane].u_lane.u_biased_i.carry_in == u_mutant.g_lane[lane].u_lane.u_biased_i.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_biased_i.sum == u_mutant.g_lane[lane].u_lane.u_biased_i.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_biased_q.a == u_mutant.g_lane[lane].u_lane.u_biased_q.a &&
+          u_original.g_lane[lane].u_lane.u_biased_q.b == u_mutant.g_lane[lane].u_lane.u_biased_q.b &&
+          u_original.g_lane[lane].u_lane.u_biased_q.carry_in == u_mutant.g_lane[lane].u_lane.u_biased_q.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_biased_q.sum == u_mutant.g_lane[lane].u_lane.u_biased_q.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_sum_i.a == u_mutant.g_lane[lane].u_lane.u_sum_i.a &&
+          u_original.g_lane[lane].u_lane.u_sum_i.b == u_mutant.g_lane[lane].u_lane.u_sum_i.b &&
+          u_original.g_lane[lane].u_lane.u_sum_i.carry_in == u_mutant.g_lane[lane].u_lane.u_sum_i.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_sum_i.sum == u_mutant.g_lane[lane].u_lane.u_sum_i.sum);
+      end
+      if (u_original.g_lane[lane].u_lane.u_sum_q.a == u_mutant.g_lane[lane].u_lane.u_sum_q.a &&
+          u_original.g_lane[lane].u_lane.u_sum_q.b == u_mutant.g_lane[lane].u_lane.u_sum_q.b &&
+          u_original.g_lane[lane].u_lane.u_sum_q.carry_in == u_mutant.g_lane[lane].u_lane.u_sum_q.carry_in) begin
+        assume (u_original.g_lane[lane].u_lane.u_sum_q.sum == u_mutant.g_lane[lane].u_lane.u_sum_q.sum);
+      end
+    end
+  end
+
   // Require the same memory accesses on both sides, in the same order, and
   // give equal reads. The mutant can fall one port 0 write behind, the last
   // write of a sweep that ends in cancel mode, which then waits in its
@@ -141,11 +217,33 @@ module frame_units_miter #(
       end
       if (behind != 2'd0) begin
         assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0 == SweepWrite);
-        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q &&
-                !(u_original.g_lane[lane].lane_clk && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg));
+        assert (!(u_original.g_lane[lane].lane_clk && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg));
         assert ((!u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.csb0_q && u_mutant.g_lane[lane].sweep_write_q) ||
                 (u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg &&
                  u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 == SweepWrite));
+      end
+
+      // Check where the late write waits. Until the mutant's lane clock runs
+      // again no frame, drain or sweep has come, and both wrappers are idle
+      // but for the late write. At that edge both wrappers take the same new
+      // access, a window access for example, while the mutant's macro takes
+      // the late write and no read.
+      if (behind != 2'd0 && !u_mutant.g_lane[lane].lane_clk) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q && u_original.drain_count == 5'd0 && !u_original.sweep &&
+                !u_original.busy_cancel);
+        assert (u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg ||
+                u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 != SweepWrite);
+        assert (u_mutant.g_lane[lane].u_lane.u_mem.g_port1.csb1_q);
+      end
+      if (behind != 2'd0 && u_mutant.g_lane[lane].lane_clk) begin
+        assert (u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg);
+        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q == u_mutant.g_lane[lane].u_lane.u_mem.csb0_q);
+        if (!u_original.g_lane[lane].u_lane.u_mem.csb0_q) begin
+          assert (u_original.g_lane[lane].u_lane.u_mem.web0_q == u_mutant.g_lane[lane].u_lane.u_mem.web0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.wmask0_q == u_mutant.g_lane[lane].u_lane.u_mem.wmask0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.addr0_q == u_mutant.g_lane[lane].u_lane.u_mem.addr0_q);
+          assert (u_original.g_lane[lane].u_lane.u_mem.din0_q == u_mutant.g_lane[lane].u_lane.u_mem.din0_q);
+        end
       end
     end
 `endif

@@ -182,9 +182,10 @@ module frame_units_side #(
     );
 
     // Check that the lane pipeline and its memory pins settle while the clock
-    // runs. Stage s of tap 15 stands in frame cycle 15 + s. Only the last
-    // sweep write can wait at port 0 beyond that, when the sweep ends in
-    // cancel mode.
+    // runs. Stage s of tap 15 stands in frame cycle 15 + s, also when the
+    // next frame is a bypass frame. Window accesses use both ports outside
+    // cancel mode. Only the last sweep write can wait at port 0 beyond that,
+    // when the sweep ends in cancel mode.
 `ifndef CONTROL_SCENARIO
     logic sweep_write_q;
 
@@ -194,11 +195,15 @@ module frame_units_side #(
     always_comb begin
       for (int stage = 1; stage <= 10; stage++) begin
         if (u_lane.tap_valid[stage]) begin
-          assert (frame_busy || !cancel || drain_count >= 5'(16 - stage) || (sweep && sweep_addr <= 8'(15 + stage)));
+          assert ((frame_busy && cancel) || drain_count >= 5'(16 - stage) ||
+                  (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
+                   sweep_addr >= 8'(stage) && sweep_addr <= 8'(15 + stage)));
         end
       end
       if (u_lane.near_valid) begin
-        assert (frame_busy || !cancel || drain_count >= 5'd5 || (sweep && sweep_addr <= 8'd26));
+        assert ((frame_busy && cancel) || drain_count >= 5'd5 ||
+                (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
+                 sweep_addr >= 8'd11 && sweep_addr <= 8'd26));
       end
       if (!u_lane.u_mem.g_port1.csb1_q) begin
         assert (frame_busy || !cancel || drain_count >= 5'd15 || (sweep && sweep_addr <= 8'd16));
@@ -240,8 +245,17 @@ module frame_units_side #(
     if (!frame_busy && cancel && !sweep) begin
       assert (drain_count <= 5'd15);
     end
+    if (frame_busy && !cancel) begin
+      assert (drain_count <= 5'd15 - 5'(frame_cycle));
+    end
+    if (!frame_busy && !cancel) begin
+      assert (drain_count == 5'd0);
+    end
     if (sweep) begin
       assert (drain_count == 5'd0);
+    end
+    if (sweep && frame_busy) begin
+      assert (8'(frame_cycle) <= sweep_addr);
     end
     if (cancel && sweep) begin
       if (frame_busy) begin

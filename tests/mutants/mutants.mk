@@ -1,12 +1,13 @@
 # Equivalence proofs of the surviving mutants
 
-MUTANT_PROOFS := reference:reference blocker:blocker blocker_start:blocker frame_tx:frame:lemma,model,bad \
-                 frame_units:frame:lemma,model,bad
+MUTANT_PROOFS := reference:reference blocker:blocker blocker_start:blocker frame_tx:frame:lemma,equivalence,bad \
+                 frame_units:frame:lemma,equivalence,bad
 MUTANTS_OUT = $(BUILD)/mutants
 
 .PHONY: mutant-proofs
 
-# The proofs run one after the other, each on one process
+# The proofs run one after the other. A k-induction task runs its base case
+# and its induction step side by side, so a proof takes at most two processes.
 mutant-proofs:
 	@status=0; \
 	for proof in $(MUTANT_PROOFS); do \
