@@ -47,7 +47,7 @@ STREAM_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc
 
 .DEFAULT_GOAL := help
 .PHONY: help test views synth floorplan pdn scan global_place place stitch cts_tree cts grt \
-  route eco final gds handoff signoff clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault fourstate fourstate-fault idle-power idle-power-fault utilization check-utilization-fault pictures ci check-floorplan check-floorplan-fault early clean FORCE
+  route eco final gds handoff signoff signoff-a clock-report check-clock-fault scan-shift check-scan-shift-fault check-stitch-fault fourstate fourstate-fault idle-power idle-power-fault utilization check-utilization-fault pictures ci check-floorplan check-floorplan-fault early clean FORCE
 
 help:
 	@echo "Ebla-XMC flow"
@@ -68,7 +68,8 @@ help:
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"
-	@echo "  make signoff          every stage, the sign-off command and the own checks"
+	@echo "  make signoff          every stage, the sign-off command and the own checks, rev A and rev B"
+	@echo "  make signoff-a        the same for rev A alone"
 	@echo "  make test             model tests, generated cases, sign-off of lock, design, bench,"
 	@echo "                       coverage and mutants, then make ci"
 	@echo "  make ci               flow through global placement, floorplan check, early sign-off"
@@ -205,8 +206,17 @@ handoff: $(STAMPS)/gds
 	env $(FLOW_ENV) CORNER=typ $(OPENROAD) flow/handoff.tcl
 	env $(FLOW_ENV) CORNER=fast $(OPENROAD) flow/handoff.tcl
 
-# Full sign-off: every stage to GDS, the sign-off command, then the own checks
+# Full sign-off of both revisions: every stage to GDS, the sign-off command and
+# the own checks for rev A, then rev B's ECO and the same for rev B. Rev B runs
+# even where rev A fails, so that both verdicts are seen.
 signoff: $(STAMPS)/gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  scripts/own_checks.sh || status=1; \
+	  $(MAKE) --no-print-directory revb-signoff || status=1; \
+	  exit $$status
+
+# Sign-off of rev A alone
+signoff-a: $(STAMPS)/gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  scripts/own_checks.sh || status=1; \
 	  exit $$status

@@ -260,3 +260,36 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 599 in iteration 13, stopped
      - 809,747 after the global route's repair
      - 015_register_block_region
+   * - runs/015's global route, first detailed route allowed 64 iterations
+     - 46efdec RTL, flow of 35c13fa
+     - detailed route stopped in iteration 14
+     - +0.001 (global route)
+     - 0.000
+     - -0.004 (ff, global route)
+     - 0
+     - 573 in iteration 13, stopped
+     - 809,747 after the global route's repair
+     - 016_tx_column
+   * - The same, diagnostic copy stopped after iteration 8, final stage
+       without ECO
+     - 46efdec RTL, flow of 35c13fa in a scratch copy
+     - final views of an unfinished route
+     - -0.726 (extracted, no ECO)
+     - -50.382
+     - -0.003 (ff)
+     - 0
+     - 1,989 left open
+     - n/a
+     - 016_tx_column
+   * - TX column 420 um wide
+     - 46efdec RTL, flow of 060c74c
+     - first detailed route clean; the route after the antenna diodes
+       unfinished
+     - -0.503 (first route extracted in a scratch copy, no ECO); +0.001
+       (global route)
+     - -64.598
+     - -0.010 (ff, same extraction); +0.033 (global route)
+     - 0, no extra iterations
+     - 0 after the first route
+     - 808,958 after the global route's repair
+     - 016_tx_column
