@@ -93,10 +93,22 @@ legalize_wide
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
 check_overflow $build_dir/5_1_grt_congestion_timing.rpt $route_overflow_limit
 
-# Report antennas on the guides, macro inputs included
+# Route the repaired netlist again from scratch
+# The incremental routes after repair leave the clock's driver nets on
+# detours: on the same database a fresh route read 3.426 ns latest and
+# 0.705 ns skew on clk at the slow corner, against 3.799 ns and 1.073 ns.
+pin_access
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_final.rpt -verbose
+check_overflow $build_dir/5_1_grt_congestion_final.rpt $route_overflow_limit
+
+# Repair antennas on the guides, macro inputs included
 # The memory views that the flow reads give their inputs a gate area, so that
-# these nets count. Diodes go in after detailed routing, because 1,230 of them
-# here made the incremental route fail (GRT-0232).
+# these nets count. Diodes go in here, ahead of detailed routing: put in after
+# it, 1,829 of them undid much of a clean route, whose next detailed route
+# started again from 37,594 violations. Here three rounds put in 1,518 diodes
+# in under a minute and left no violation on the guides.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $build_dir/5_1_grt_antennas.rpt
 

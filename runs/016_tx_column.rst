@@ -319,23 +319,62 @@ at y = 673 um, round the memory's north-east corner. That stage takes
 middle's input. The frame controller's start clock, the latest branch of the
 diagnostic route above, is no longer the latest.
 
+Antenna repair on the global route
+----------------------------------
+
+A scratch session (4 threads) read this build's ``5_1_grt.odb``, routed it
+again from scratch with the flow's settings (``pin_access`` and
+``global_route``, 334 s, no overflow left) and ran the flow's
+``repair_antennas`` with its diode, five iterations and the margin of 30%::
+
+   [INFO ANT-0002] Found 517 net violations.
+   [INFO GRT-0015] Inserted 1452 diodes.
+   [INFO GRT-0015] Inserted 62 diodes.
+   [INFO GRT-0015] Inserted 4 diodes.
+   ant: repair 52 s
+   [INFO ANT-0002] Found 0 net violations.
+
+``check_placement`` passed after it, and slack on global-route estimates was
++0.07 ns (setup) and -0.01 ns (hold). The clock on the fresh route's
+estimates, before and after the diodes alike in the report that followed,
+was better than the stage's own report on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - clk latest at ss
+     - clk skew at ss
+   * - the stage's, after its incremental routes
+     - 3.799 ns
+     - 1.073 ns
+   * - again from scratch, then the diodes
+     - 3.426 ns
+     - 0.705 ns
+
+The global route stage now routes again from scratch after its repairs,
+repairs antennas there and checks the placement, and the detailed route
+stage keeps its antenna rounds for what is left (``flow/global_route.tcl``).
+The comment that diodes had to wait for detailed routing (GRT-0232 with
+1,230 diodes) was from an earlier floorplan; on this one the repair ran
+clean. The stage as changed has not been run yet.
+
 Open
 ----
 
-- The antenna repair after detailed routing undoes much of the route. The
-  next flow change is to repair antennas on the global route, before the
-  detailed route, with the margin that the route then needs, and to keep a
-  round after detailed routing for the few that are left. Diodes on the 52
-  register clock pins add load to the leaves.
+- The stage as changed (a second global route and antenna repair) has not
+  been run; its first run is the next step, then the detailed route.
+- Diodes on the 52 register clock pins over the rule add load to the
+  leaves.
 - The clock misses 3.5 ns and 0.7 ns on the first route's extracted wires
   (3.889 ns and 1.092 ns). The far memory pins' middles hang on a driver in
   the lane strip, about 1 mm of wire away. They need a driver of their own by
   the pin row, or a repeater, with the branch delayed to match.
 - Setup is 0.5 ns short at the slow corner on the first route's extraction,
   before the ECO.
-- The clock on the global route's estimates is still over the start rule of
-  3.2 ns and 0.6 ns. The extracted diagnostic points at the frame
-  controller's start clock, whose middles are spread for lack of a region,
-  and at the congested corner that its nets cross.
+- The clock on the fresh global route's estimates (3.426 ns, 0.705 ns) is
+  still over the start rule of 3.2 ns and 0.6 ns. On the runs/015 floorplan
+  the frame controller's start clock was the latest branch, its middles
+  spread for lack of a region.
 - The register block's east edge keeps most of the congestion: 512 TX model
   taps cross it into the TX column.
