@@ -259,10 +259,12 @@ the first repair round put in 1,829 diodes::
    [INFO GRT-0015] Inserted 1829 diodes.
 
 The detailed route after them began again from 37,594 violations and fell
-far more slowly than the first route (10,202 after its iteration 3 and 7,318
-after iteration 5, about 7 minutes an iteration). It had not finished when
-this record was written, so the route stage has no database yet and the ECO,
-final stage and sign-off of this floorplan have not run. The guides had shown
+far more slowly than the first route (10,202 after its iteration 3, 7,318
+after iteration 5 and 5,446 after iteration 8, about 7 minutes an
+iteration). It was stopped there, after 58 minutes, because the global route
+stage was changed to repair antennas itself (below), so the route starts
+again from that stage. The route stage has no database, and the ECO, final
+stage and sign-off of this floorplan have not run. The guides had shown
 553 nets over the rule before the detailed route.
 
 Extracted figures of the first route
@@ -357,7 +359,8 @@ repairs antennas there and checks the placement, and the detailed route
 stage keeps its antenna rounds for what is left (``flow/global_route.tcl``).
 The comment that diodes had to wait for detailed routing (GRT-0232 with
 1,230 diodes) was from an earlier floorplan; on this one the repair ran
-clean. The stage as changed has not been run yet.
+clean. The stage as changed was started as this record was written; its figures
+are not in this record.
 
 Open
 ----

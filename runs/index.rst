@@ -284,7 +284,7 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
    * - TX column 420 um wide
      - 46efdec RTL, flow of 060c74c
      - first detailed route clean; the route after the antenna diodes
-       unfinished
+       stopped at 5,446 violations
      - -0.503 (first route extracted in a scratch copy, no ECO); +0.001
        (global route)
      - -64.598
