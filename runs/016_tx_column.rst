@@ -359,14 +359,27 @@ repairs antennas there and checks the placement, and the detailed route
 stage keeps its antenna rounds for what is left (``flow/global_route.tcl``).
 The comment that diodes had to wait for detailed routing (GRT-0232 with
 1,230 diodes) was from an earlier floorplan; on this one the repair ran
-clean. The stage as changed was started as this record was written; its figures
-are not in this record.
+clean. ``make grt`` with the changed stage (963 s, 8 threads) gave the same figures
+as the trial::
+
+   [INFO GRT-0015] Inserted 1452 diodes.
+   [INFO GRT-0015] Inserted 62 diodes.
+   [INFO GRT-0015] Inserted 4 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   grt: slow setup WNS 0.074 ns, TNS 0.000 ns, hold WNS 0.197 ns
+   grt: fast setup WNS 4.535 ns, TNS 0.000 ns, hold WNS -0.008 ns
+   grt: 124789 cells, 812757 um2, utilization 51.94%
+   clk      slow    6877    2.720    3.001    3.426    0.705
+
+Hold at the fast corner is 8 ps short on these estimates after the diodes,
+which the ECO on extracted wires is there to repair. The detailed route of
+this database has not been run.
 
 Open
 ----
 
-- The stage as changed (a second global route and antenna repair) has not
-  been run; its first run is the next step, then the detailed route.
+- The detailed route of the changed global route stage's database has not
+  been run; it is the next step, then the ECO, final stage and sign-off.
 - Diodes on the 52 register clock pins over the rule add load to the
   leaves.
 - The clock misses 3.5 ns and 0.7 ns on the first route's extracted wires

@@ -293,3 +293,13 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0 after the first route
      - 808,958 after the global route's repair
      - 016_tx_column
+   * - The same, global route stage routing again and repairing antennas
+     - 46efdec RTL, flow of 9635938
+     - global route; detailed route not run
+     - +0.074 (global route)
+     - 0.000
+     - -0.008 (ff, global route)
+     - 0
+     - not routed
+     - 812,757 after the diodes
+     - 016_tx_column
