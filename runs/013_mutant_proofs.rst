@@ -566,8 +566,8 @@ Invariants that changed
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frame_tx`` needed none: the invariants written before are inductive once
-the trees are cut out. Eight counterexamples to induction of ``frame_units``
-(``smtbmc yices`` on the ``equivalence`` model, 9 to 20 minutes each) were
+the trees are cut out. Twelve counterexamples to induction of ``frame_units``
+(``smtbmc yices`` on the ``equivalence`` model, 5 to 20 minutes each) were
 read from their traces and fixed. Each starts from a state that the
 invariants did not yet exclude and that, by the reasoning below, no run from
 the start reaches:
@@ -592,6 +592,41 @@ the start reaches:
   mutant's macro does not hold the late write. After it both wrappers hold
   the same access, and the mutant's macro has taken the late write and no
   read.
+- The original's lane clock also runs alone at the edge that starts a bypass
+  frame after a gap, and the mutant may trail at that point. Nothing excluded
+  a port 1 read held in the original's macro at that edge, which the mutant's
+  macro then does not perform (the ninth counterexample, on the port 1 access
+  and record compares), or a window write taken by the original's wrapper
+  there (the eleventh, on the port 0 address compare). The gap before such an
+  edge starts no window access and has none in flight, and the lane neither
+  reads nor writes. At an edge of the original alone the original's wrappers
+  are therefore idle on both ports, its macro holds no port 1 read, no window
+  access is in flight, and the mutant's wrapper is idle unless the original's
+  macro takes the late write at that edge. In that case the mutant's macro
+  still holds the write before the late one (the twelfth counterexample).
+  While the mutant trails, the original's macro holds no port 1 read.
+- The thirteenth counterexample started before that edge, from a state in
+  which the mutant's wrapper and its macro both held the late write. A check
+  that the mutant's macro never holds the late write while its wrapper, with
+  the lane clock low, still holds it led to a fourteenth counterexample, and
+  the check is false in a reachable state. When a window write of zero to
+  word 255 with the full mask is the access that ends the trailing, the
+  mutant's wrapper takes a record equal to the late write at the edge at
+  which its macro takes the late write. The check was taken out again, so
+  the thirteenth counterexample is not fixed.
+- The tap index of a valid tap was free outside a cancel frame, so a tap in
+  stage 1 or 2 of a bypass frame could carry an index other than 15 and meet
+  the filter operand compare (the tenth counterexample). Stage s of tap k of
+  the last cancel frame stands where the drain count is 31 - k - s. A lane
+  invariant of each side now gives the index of a valid tap in stage s as
+  31 - c - s (modulo 16) at a drain count c with c + s of at most 31, and as
+  a - s at sweep address a. Its first form, without the bound on c + s, is
+  false in a reachable state, because a cancel frame that starts a few cycles
+  after the last one ended sets the drain count to 31 while taps of that
+  frame still drain. The ``lemma`` task failed on it (``smtbmc z3``, 485 s)
+  with taps 11 to 15 in stages 5 to 9, four cycles after the end of a frame,
+  at the start of the next cancel frame. This was read from the trace. No
+  run from the start was made to that state.
 
 The ``blocker`` job kept its compare and its control, and its helpers were
 rewritten:
@@ -617,10 +652,16 @@ Runs
 ``make mutant-proofs BUILD=/var/cache/ebla_xmc/mut95`` ran ``reference``,
 ``blocker``, ``blocker_start`` and ``frame_tx`` on their final files and was
 stopped in the ``frame_units`` lemma, because the lane invariants
-were changed again while it ran. ``frame_units`` was then run by ``prove.sh``
-in the same folder on its final files, and ``blocker_step``, the last job of
-the target, had been run by ``blocker_step.sh`` on the same files before.
-One proof ran at a time.
+were changed again while it ran. ``blocker_step``, the last job of the
+target, had been run by ``blocker_step.sh`` on the same files before. The
+``frame_units`` rows below come from later runs of its three tasks by
+``sby`` in ``/var/cache/ebla_xmc/mut95b``. The ``equivalence`` task ran on
+the job file that ``prove.sh`` writes, and ``lemma`` and ``bad`` ran from
+the job file with added tasks described below, which holds them unchanged.
+``lemma`` and ``bad`` ran on the final side file, before the last changes
+to the miter, all of them checks that the lemma task removes and the
+control scenario leaves out. ``equivalence`` ran with the check that was
+later taken out (see above). The target was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -658,14 +699,14 @@ One proof ran at a time.
      - 10 s
    * - ``frame_units`` ``lemma``
      - PASS, k-induction
-     - 10 s
+     - 73 s
    * - ``frame_units`` ``equivalence``
      - undecided: base case passed, induction stopped at the 1200 s limit
-       (``smtbmc z3``)
+       in the first of its two steps (``smtbmc z3``)
      - 1201 s
    * - ``frame_units`` ``bad``
-     - FAIL as expected, ``lane_win_rdata`` compare in frame 5
-     - 22 s
+     - FAIL as expected, output 1 in frame 5
+     - 14 s
    * - ``blocker_step``, mutant and ``bad``
      - 15913 pairs proven; the control leaves 1 pair unproven
      - 178 s and about 3 minutes
@@ -677,8 +718,12 @@ Lines from the logs::
    frame_tx bad: summary:   failed assertion frame_tx_miter._witness_.assert_1745 at frame_tx_miter.sv:257.5-257.113 step 10
    blocker proof FAIL (TIMEOUT 8 129), see /var/cache/ebla_xmc/mut95/mutants/blocker/blocker_proof.log
    blocker bad: engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 43.
-   prove: frame_units equivalence FAIL (TIMEOUT 8 59), see .../frame_units_equivalence.log
+   frame_units lemma: summary: successful proof by k-induction.
+   frame_units equivalence: summary: engine_0 (smtbmc z3) returned pass for basecase
+   frame_units equivalence: DONE (TIMEOUT, rc=8)
    frame_units bad: engine_0: Output 1 of miter "model/design_aiger" was asserted in frame 5.
+   blocker yices induction: DONE (TIMEOUT, rc=8)
+   blocker pdr: engine_0: 23 : ... ~1028   0  1275    862.98 sec  T/O = 12  PRV = 26
    ind9: summary:   failed assertion frame_units_miter._witness_.assert_7633 at frame_units_miter.sv:188.7-189.78
 
 The ``lemma`` task fails on the control copy as well: with
@@ -687,6 +732,57 @@ with a failed induction step on the pipeline drain check
 (``frame_tx_side.sv`` line 187). This run was made on its own, on the job file
 that ``prove.sh`` writes.
 
+The counterexamples and the tries of other engines came from a job file in
+the same folder that adds tasks to the job with the same script and other
+engines or limits. ``smtbmc --induction`` runs the induction step alone, so
+that each try takes one process. At most three solver processes ran at a
+time. The 2400 s limits of these tasks belong to the tries only, and the
+job files keep their limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job, model and engine
+     - Result
+     - Time
+   * - ``frame_units`` ``equivalence`` after the ninth fix, ``smtbmc
+       --induction yices``
+     - tenth counterexample, filter operand compare
+     - 330 s
+   * - ``frame_units`` ``lemma`` with the first form of the tap index
+       invariant, ``smtbmc z3``
+     - FAIL, induction step on that invariant
+     - 485 s
+   * - ``frame_units`` ``equivalence`` after the tenth fix, ``smtbmc
+       --induction yices``
+     - eleventh counterexample, port 0 address compare
+     - 1139 s
+   * - the same after the eleventh fix
+     - twelfth counterexample, late write check of the mutant's macro
+     - about 12 minutes
+   * - the same after the twelfth fix
+     - thirteenth counterexample, late write check at an edge of the
+       original alone
+     - about 10 minutes
+   * - the same with the check for the thirteenth, since taken out
+     - fourteenth counterexample, on that check
+     - 891 s
+   * - ``frame_units`` ``equivalence`` after the eleventh fix, ``abc pdr``
+     - 9 of 335 outputs proven (19,680 latches, 305 constraints), stopped
+       to free a process
+     - 18 minutes
+   * - ``frame_units`` ``equivalence`` after the twelfth fix, ``smtbmc
+       --induction z3``
+     - still in the first of its two induction steps when stopped
+     - 16 minutes
+   * - ``blocker`` ``proof`` model, ``smtbmc --induction yices``
+     - no answer, still in the first of its two induction steps
+     - 2400 s limit
+   * - ``blocker`` ``proof`` model, ``abc pdr``
+     - 26 of 38 outputs proven (34,602 latches, 10 constraints), stopped at
+       the limit
+     - 2400 s limit
+
 Run time and limits
 ~~~~~~~~~~~~~~~~~~~
 
@@ -694,31 +790,36 @@ The equivalence step of ``prove.sh`` and its 900 s limit
 (``EQUIVALENCE_TIME``) are gone. Every proof task now ends at the SBY limit
 in its job file (1200 s for ``lemma``, ``equivalence`` and the ``blocker``
 proof), and the limits are unchanged. On the final files the target takes
-about 57 minutes by the times above, of which the two undecided proofs take
-40. A k-induction task runs its base case and its induction step side by
+about 58 minutes by the times above, of which the two undecided proofs take
+40. The ``frame_units`` lemma now takes 73 s where it took 10 s. A k-induction task runs its base case and its induction step side by
 side, so the target now uses two processes at a time.
 
 What is open
 ~~~~~~~~~~~~
 
-- The whole-design ``blocker`` proof is still undecided at its limit, so
-  ``make mutant-proofs`` fails there. With the helpers written out it failed
-  on ``abc orpos; pdr`` (20 minutes) and on ``smtbmc z3`` after the rewrite
-  (20 minutes). ``smtbmc yices`` found the counterexample to induction that
-  led to the last rule above in 20 minutes; with that rule it was not run
-  again. ``abc pdr`` on the cut design had proven 9 of its outputs after 11
-  minutes when it was stopped, and ``scorr -c`` on its AIG (34,602 latches)
-  had not ended after 8 minutes. Survivor 97 still rests on the two parts
-  above and their reasoning.
-- The ``frame_units`` equivalence is still undecided at its limit, so
-  survivor 95 is not proven and ``make mutant-proofs`` fails there as well.
-  The last run of the ``equivalence`` model with ``smtbmc yices`` (954 s,
-  ``ind9`` in the log line above) ended in a ninth counterexample to
-  induction, on the port 1 access and record compares
-  (``frame_units_miter.sv`` lines 188 to 191). It was not analysed within
-  the time of this run. The counterexamples so far have come at 9 to 20
-  minutes each, and ``smtbmc z3`` does not decide the task within 1200 s
-  even where ``smtbmc yices`` finds a counterexample.
+- The whole-design ``blocker`` proof is still undecided, so
+  ``make mutant-proofs`` fails there. On the final files ``smtbmc z3`` ran
+  out of its 1200 s twice. ``smtbmc yices`` gave no answer to the induction
+  step in 2400 s, so no counterexample to induction is left to read, and
+  none of the tries shows the helpers to be inductive. ``abc pdr`` had proven
+  26 of its 38 outputs when it reached 2400 s. ``scorr -c`` on its AIG had
+  not ended after 8 minutes. Survivor 97 still rests on the two parts above
+  and their reasoning.
+- The ``frame_units`` equivalence is still undecided, so survivor 95 is not
+  proven and ``make mutant-proofs`` fails there as well. Twelve
+  counterexamples to induction were read and fixed, each from a state that
+  the invariants had not yet excluded. The helpers in the miter are proven
+  only with the compares, so none of them is proven yet. The thirteenth
+  counterexample is open, and the files as left were not run again after
+  the false check was taken out. ``smtbmc z3`` has
+  not decided any form of the task within 1200 s, even where ``smtbmc
+  yices`` found a counterexample. ``abc pdr`` was tried only on an earlier
+  form of it (9 of 335 outputs proven in 18 minutes), and no form has been
+  shown inductive.
+- The helpers were fixed from traces and reasoning. A helper that is false
+  in a reachable state shows up only as a failed induction step, as the first
+  form of the tap index invariant did, and no run from the start was made
+  to the states the counterexamples started from.
 - The stand-ins cut out every sum, so these proofs show the equivalence for
   any arithmetic that gives equal outputs for equal inputs in one step. They
   do not check the arithmetic, which no mutant here changes.

@@ -211,12 +211,27 @@ module frame_units_miter #(
           end
         end
       end
+      // Check the wrappers at an edge of the original alone. The gap before
+      // it starts no window access and has none in flight, so the original
+      // takes no new access at that edge. Its macro can take only the late
+      // sweep write, while the mutant's macro still holds the write before it.
+      if (clock_alone) begin
+        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg);
+        assert (u_original.g_lane[lane].u_lane.u_mem.csb0_q && u_original.g_lane[lane].u_lane.u_mem.g_port1.csb1_q);
+        assert (u_original.win_flight == 4'd0);
+        if (behind == 2'd0 && u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
+          assert (u_mutant.g_lane[lane].u_lane.u_mem.csb0_q);
+        end
+      end
       if (clock_alone && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg) begin
         assert (behind == 2'd0 && u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 == SweepWrite);
         assert (!u_mutant.g_lane[lane].u_lane.u_mem.csb0_q && u_mutant.g_lane[lane].sweep_write_q);
+        assert (u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg ||
+                u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.pending0 != SweepWrite);
       end
       if (behind != 2'd0) begin
         assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.record0 == SweepWrite);
+        assert (u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb1_reg);
         assert (!(u_original.g_lane[lane].lane_clk && !u_original.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg));
         assert ((!u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.csb0_q && u_mutant.g_lane[lane].sweep_write_q) ||
                 (u_mutant.g_lane[lane].lane_clk && !u_mutant.g_lane[lane].u_lane.u_mem.u_macro.u_stand_in.csb0_reg &&

@@ -182,10 +182,14 @@ module frame_units_side #(
     );
 
     // Check that the lane pipeline and its memory pins settle while the clock
-    // runs. Stage s of tap 15 stands in frame cycle 15 + s, also when the
-    // next frame is a bypass frame. Window accesses use both ports outside
-    // cancel mode. Only the last sweep write can wait at port 0 beyond that,
-    // when the sweep ends in cancel mode.
+    // runs. Stage s of tap k stands in frame cycle k + s, where the drain
+    // count is 31 - k - s, also when the next frame is a bypass frame. A new
+    // cancel frame restarts the count while older taps still drain, so the
+    // index follows from the count only where k would not be negative. In the
+    // sweep after a core reset the address takes the place of the cycle.
+    // Window accesses use both ports outside cancel mode. Only the last sweep
+    // write can wait at port 0 beyond that, when the sweep ends in cancel
+    // mode.
 `ifndef CONTROL_SCENARIO
     logic sweep_write_q;
 
@@ -198,6 +202,11 @@ module frame_units_side #(
           assert ((frame_busy && cancel) || drain_count >= 5'(16 - stage) ||
                   (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
                    sweep_addr >= 8'(stage) && sweep_addr <= 8'(15 + stage)));
+          if (sweep) begin
+            assert (u_lane.tap_index[stage] == 4'(sweep_addr) - 4'(stage));
+          end else if (6'(drain_count) + 6'(stage) <= 6'd31) begin
+            assert (u_lane.tap_index[stage] == 4'(5'd31 - drain_count - 5'(stage)));
+          end
         end
       end
       if (u_lane.near_valid) begin
