@@ -394,3 +394,9 @@ Open
   spread for lack of a region.
 - The register block's east edge keeps most of the congestion: 512 TX model
   taps cross it into the TX column.
+- The sign-off command's binding of rev B's port entries (the tool row
+  ``revb_port_budgets``) was tried again with version 1.6d on the runs/014
+  rev B database: ``signoff run --only sdc -v`` with a copy of rev B's SDC at
+  5.0 ns on the TX inputs and 6.0 ns on the outputs still passes
+  ``input_delay`` and ``output_delay`` at three corners in both modes, so
+  rev A's locked entries still judge rev B's ports. The row stays.
