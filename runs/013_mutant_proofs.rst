@@ -4,10 +4,11 @@ Equivalence proofs of the surviving mutants
 The sign-off ``mutants`` check of the frozen RTL leaves three survivors in its
 draw. This record covers what each of them changes, why no testbench case can
 reach a port with it, and the proofs in ``tests/mutants`` (``make
-mutant-proofs``). Of the four proof jobs, ``reference`` is proven and every
-negative control fails as it should; the proofs for the blocker buffer and the
-unit clock enable were stopped undecided, so two survivors still stand on
-reasoning alone.
+mutant-proofs``). Of the four proof jobs, ``reference`` was proven first and
+every negative control fails as it should; the proofs for the blocker buffer
+and the unit clock enable were undecided for several rounds, and the last
+section, in which each job is proven in parts, is the round in which both
+decide.
 
 The draw
 --------
@@ -831,3 +832,116 @@ What is open
   queries were scratch tools and are not part of ``tests/mutants``.
 - The sign-off command cannot take a project proof, so survivors 95 and 97
   still count as survivors in its figures.
+
+Parts proven in turn
+--------------------
+
+The ``frame_units`` equivalence and the ``blocker`` proof now decide, because
+each job is cut into parts that are proven one after the other on the same
+model and start state, each part assuming only the parts proven before it.
+No compare was removed or weakened. Each check of the miters and of the side
+file carries a ``part`` attribute (and a ``lane`` attribute for a lane's
+checks), and the job's tasks select them with ``chformal``. Every assertion
+is asserted in exactly one task; only the arithmetic and read-data ties and
+the blocker's ``read`` assumption are never asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Asserts
+     - Assumes
+   * - ``frame_units`` ``lemma``
+     - the invariants of each side
+     - the ties
+   * - ``frame_units`` ``frame``
+     - the frame copies and the clock gates
+     - the invariants of each side
+   * - ``frame_units`` ``reference``
+     - the reference former's compares
+     - the invariants of each side, the frame part
+   * - ``frame_units`` ``lane0`` to ``lane2``
+     - one lane's compares, with the other lanes' checks and ties removed
+     - the invariants of each side, the frame and reference parts
+   * - ``frame_units`` ``equivalence``
+     - the five output compares
+     - every other check
+   * - ``blocker`` ``registers``
+     - the register compares and the mask rules
+     - the ties
+   * - ``blocker`` ``memory``
+     - both memories equal, and byte 0 zero while the captured mask is not
+       4'hf, at one word that an ``$anyconst`` cell selects, so for every word
+     - the register part
+   * - ``blocker`` ``proof``
+     - the output compares
+     - the register part, and the two memories equal at the captured read
+       address, one instance of the memory part
+
+The thirteenth counterexample to induction came back on the ``lane0`` part
+(``smtbmc yices`` in 41 s, ``smtbmc z3`` in 677 s). It starts after the sweep
+with the sweep address at 28, and both wrappers and both macros holding the
+late sweep write in a gap of cancel mode. Three invariants of each side,
+proven in ``lemma``, exclude it: the sweep address is zero outside the sweep,
+at sweep address 255 the wrapper does not hold the late write, and outside the
+sweep, the drain and a cancel frame, a wrapper and macro that both hold that
+write have ``win_flight[1]`` set for their lane. No invariant was found false
+in this round. The ``blocker`` proof tasks keep the macro memories as arrays
+of the solver with zero start values; its ``bad`` task keeps the mapped
+memory as before.
+
+``make mutant-proofs`` in a scratch clone of these files (output in a scratch
+folder, 10:50 to 11:30, on a machine that also ran two routes)::
+
+   prove: frame_units lane1: ... DONE (PASS, rc=0)
+   prove: frame_units lane2: ... DONE (PASS, rc=0)
+   prove: frame_units equivalence PASS, the mutant changes no compared output
+   prove: frame_units bad PASS, the control fails as expected
+   blocker_step: mutant PASS, equal states stay equal
+   blocker_step: bad PASS, the control leaves pairs unproven
+   mutant-proofs: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Result
+     - Time
+   * - ``frame_units`` ``lemma``, ``frame``, ``reference``
+     - PASS, k-induction (``smtbmc z3``)
+     - 59 s, 2 s, 6 s
+   * - ``frame_units`` ``lane0``, ``lane1``, ``lane2``
+     - PASS
+     - 299 s, 551 s, 523 s
+   * - ``frame_units`` ``equivalence``
+     - PASS
+     - 30 s
+   * - ``frame_units`` ``bad``
+     - FAIL as expected, output 1 in frame 5
+     - 21 s
+   * - ``blocker`` ``registers``, ``memory``, ``proof``
+     - PASS
+     - 27 s, 2 s, 1 s
+   * - ``blocker`` ``bad``
+     - FAIL as expected, output 0 in frame 43
+     - 40 s
+   * - ``reference``, ``blocker_start``, ``frame_tx``
+     - PASS, and each control fails as expected
+     - as before
+
+Three probes showed that the blocker parts are not vacuous: without the rule
+on byte 0 the memory task fails induction, without the ``read`` assumption
+the proof task fails on ``dout0``, and with memories that start at all ones
+the memory task fails its base case.
+
+Still open or resting on reasoning:
+
+- How the parts compose is an argument, not a tool's check: each part
+  assumes only facts proven before it on the same model, and removing the
+  ties of other lanes only widens a lane's model.
+- The stand-ins cut out every sum, no control differs in a sum alone, and
+  every proof starts from zeros, the sign-off command's convention.
+- The lane parts take about 550 s of their 1200 s limit on a loaded machine,
+  and the whole target about 40 minutes.
+- The sign-off command takes no project proof, so it still counts survivors
+  95 and 97 in its own figures.

@@ -149,7 +149,7 @@ module blocker_miter #(
 
   // Compare the output in every step
   always_comb begin
-    assert (blocker_original == blocker_mutant);
+    (* part = "outputs" *) assert (blocker_original == blocker_mutant);
   end
 
   // Give equal sums for equal inputs
@@ -182,70 +182,72 @@ module blocker_miter #(
     end
   end
 
-  // Helper invariants, proven with the rest. The wrapper's mask flop and the
-  // macro's captured mask hold their start value of zero until the first
-  // clock edge, and the macro takes the mutated pin at that edge. Until the
-  // second edge the macro can then write byte 0 on the mutant side alone,
-  // with the start value of the data flop, zero, onto a byte that still
-  // holds zero on both sides. Every other flop, latch and memory word agrees
-  // between the sides in every step.
+  // Helper invariants. The wrapper's mask flop and the macro's captured mask
+  // hold their start value of zero until the first clock edge, and the macro
+  // takes the mutated pin at that edge. Until the second edge the macro can
+  // then write byte 0 on the mutant side alone, with the start value of the
+  // data flop, zero, onto a byte that still holds zero on both sides. Every
+  // other flop, latch and memory word agrees between the sides in every step.
+  //
+  // Only the read data and output registers depend on the memory contents, so
+  // the job proves the other registers first and assumes them in the rest.
+  // The memory is checked at one word, which the job drives from an $anyconst
+  // cell, so the check covers every word. The compare then takes the word at
+  // the captured address as equal, which is one instance of that check.
 `ifndef CONTROL_SCENARIO
-  logic memory_equal;
-  logic low_bytes_zero;
+  (* keep *) logic [7:0] word;
+  logic [7:0]            read_address;
+
+  assign read_address = u_original.u_mem.u_macro.addr0_reg;
 
   always_comb begin
-    memory_equal = 1'b1;
-    low_bytes_zero = 1'b1;
-    for (int word = 0; word < 256; word++) begin
-      memory_equal &= u_original.u_mem.u_macro.mem[word] == u_mutant.u_mem.u_macro.mem[word];
-      low_bytes_zero &= u_original.u_mem.u_macro.mem[word][7:0] == 8'd0;
-    end
-    assert (memory_equal);
-    assert (u_mutant.u_mem.u_macro.wmask0_reg == u_original.u_mem.u_macro.wmask0_reg ||
-            (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_mutant.u_mem.u_macro.wmask0_reg == 4'h1));
+    (* part = "memory" *) assert (u_original.u_mem.u_macro.mem[word] == u_mutant.u_mem.u_macro.mem[word]);
+    (* part = "read" *) assume (u_original.u_mem.u_macro.mem[read_address] == u_mutant.u_mem.u_macro.mem[read_address]);
+    (* part = "registers" *) assert (u_mutant.u_mem.u_macro.wmask0_reg == u_original.u_mem.u_macro.wmask0_reg ||
+                                     (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_mutant.u_mem.u_macro.wmask0_reg == 4'h1));
     if (u_original.u_mem.wmask0_q != 4'hf) begin
-      assert (u_original.u_mem.wmask0_q == 4'h0 && u_original.u_mem.din0_q == 32'd0);
-      assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0);
+      (* part = "registers" *) assert (u_original.u_mem.wmask0_q == 4'h0 && u_original.u_mem.din0_q == 32'd0);
+      (* part = "registers" *) assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0);
     end
     if (u_original.u_mem.u_macro.wmask0_reg != 4'hf) begin
-      assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_original.u_mem.u_macro.din0_reg == 32'd0);
-      assert (low_bytes_zero);
+      (* part = "registers" *) assert (u_original.u_mem.u_macro.wmask0_reg == 4'h0 && u_original.u_mem.u_macro.din0_reg == 32'd0);
+      (* part = "memory" *) assert (u_original.u_mem.u_macro.mem[word][7:0] == 8'd0);
     end
   end
 
   always_comb begin
-    assert (u_original.acc == u_mutant.acc);
-    assert (u_original.blocker == u_mutant.blocker);
-    assert (u_original.cosine == u_mutant.cosine);
-    assert (u_original.estimate == u_mutant.estimate);
-    assert (u_original.fill == u_mutant.fill);
-    assert (u_original.lo_operand == u_mutant.lo_operand);
-    assert (u_original.low_mask == u_mutant.low_mask);
-    assert (u_original.mix_operand == u_mutant.mix_operand);
-    assert (u_original.mix_sum == u_mutant.mix_sum);
-    assert (u_original.mixed == u_mutant.mixed);
-    assert (u_original.negative_sine == u_mutant.negative_sine);
-    assert (u_original.operand_first == u_mutant.operand_first);
-    assert (u_original.operand_valid == u_mutant.operand_valid);
-    assert (u_original.phase == u_mutant.phase);
-    assert (u_original.read_hit == u_mutant.read_hit);
-    assert (u_original.shift_select == u_mutant.shift_select);
-    assert (u_original.sine == u_mutant.sine);
-    assert (u_original.step == u_mutant.step);
-    assert (u_original.step_run == u_mutant.step_run);
-    assert (u_original.write_pointer == u_mutant.write_pointer);
-    assert (u_original.u_cg_frame.u_cell.u_gate.enable == u_mutant.u_cg_frame.u_cell.u_gate.enable);
-    assert (u_original.u_mem.csb0_q == u_mutant.u_mem.csb0_q);
-    assert (u_original.u_mem.web0_q == u_mutant.u_mem.web0_q);
-    assert (u_original.u_mem.wmask0_q == u_mutant.u_mem.wmask0_q);
-    assert (u_original.u_mem.addr0_q == u_mutant.u_mem.addr0_q);
-    assert (u_original.u_mem.din0_q == u_mutant.u_mem.din0_q);
-    assert (u_original.u_mem.rdata0 == u_mutant.u_mem.rdata0);
-    assert (u_original.u_mem.u_macro.csb0_reg == u_mutant.u_mem.u_macro.csb0_reg);
-    assert (u_original.u_mem.u_macro.web0_reg == u_mutant.u_mem.u_macro.web0_reg);
-    assert (u_original.u_mem.u_macro.addr0_reg == u_mutant.u_mem.u_macro.addr0_reg);
-    assert (u_original.u_mem.u_macro.din0_reg == u_mutant.u_mem.u_macro.din0_reg);
-    assert (u_original.u_mem.u_macro.dout0 == u_mutant.u_mem.u_macro.dout0);
+    (* part = "registers" *) assert (u_original.acc == u_mutant.acc);
+    (* part = "outputs" *) assert (u_original.blocker == u_mutant.blocker);
+    (* part = "registers" *) assert (u_original.cosine == u_mutant.cosine);
+    (* part = "registers" *) assert (u_original.estimate == u_mutant.estimate);
+    (* part = "registers" *) assert (u_original.fill == u_mutant.fill);
+    (* part = "registers" *) assert (u_original.lo_operand == u_mutant.lo_operand);
+    (* part = "registers" *) assert (u_original.low_mask == u_mutant.low_mask);
+    (* part = "registers" *) assert (u_original.mix_operand == u_mutant.mix_operand);
+    (* part = "registers" *) assert (u_original.mix_sum == u_mutant.mix_sum);
+    (* part = "registers" *) assert (u_original.mixed == u_mutant.mixed);
+    (* part = "registers" *) assert (u_original.negative_sine == u_mutant.negative_sine);
+    (* part = "registers" *) assert (u_original.operand_first == u_mutant.operand_first);
+    (* part = "registers" *) assert (u_original.operand_valid == u_mutant.operand_valid);
+    (* part = "registers" *) assert (u_original.phase == u_mutant.phase);
+    (* part = "registers" *) assert (u_original.read_hit == u_mutant.read_hit);
+    (* part = "registers" *) assert (u_original.shift_select == u_mutant.shift_select);
+    (* part = "registers" *) assert (u_original.sine == u_mutant.sine);
+    (* part = "registers" *) assert (u_original.step == u_mutant.step);
+    (* part = "registers" *) assert (u_original.step_run == u_mutant.step_run);
+    (* part = "registers" *) assert (u_original.write_pointer == u_mutant.write_pointer);
+    (* part = "registers" *) assert (u_original.u_cg_frame.u_cell.u_gate.enable == u_mutant.u_cg_frame.u_cell.u_gate.enable);
+    (* part = "registers" *) assert (u_original.u_mem.csb0_q == u_mutant.u_mem.csb0_q);
+    (* part = "registers" *) assert (u_original.u_mem.web0_q == u_mutant.u_mem.web0_q);
+    (* part = "registers" *) assert (u_original.u_mem.wmask0_q == u_mutant.u_mem.wmask0_q);
+    (* part = "registers" *) assert (u_original.u_mem.addr0_q == u_mutant.u_mem.addr0_q);
+    (* part = "registers" *) assert (u_original.u_mem.din0_q == u_mutant.u_mem.din0_q);
+    (* part = "outputs" *) assert (u_original.u_mem.rdata0 == u_mutant.u_mem.rdata0);
+    (* part = "registers" *) assert (u_original.u_mem.u_macro.csb0_reg == u_mutant.u_mem.u_macro.csb0_reg);
+    (* part = "registers" *) assert (u_original.u_mem.u_macro.web0_reg == u_mutant.u_mem.u_macro.web0_reg);
+    (* part = "registers" *) assert (u_original.u_mem.u_macro.addr0_reg == u_mutant.u_mem.u_macro.addr0_reg);
+    (* part = "registers" *) assert (u_original.u_mem.u_macro.din0_reg == u_mutant.u_mem.u_macro.din0_reg);
+    (* part = "outputs" *) assert (u_original.u_mem.u_macro.dout0 == u_mutant.u_mem.u_macro.dout0);
   end
 `endif
 

@@ -189,50 +189,62 @@ module frame_units_side #(
     // sweep after a core reset the address takes the place of the cycle.
     // Window accesses use both ports outside cancel mode. Only the last sweep
     // write can wait at port 0 beyond that, when the sweep ends in cancel
-    // mode.
+    // mode. Outside the sweep and the drain, the wrapper and its macro hold
+    // two such writes at once only in the cycle after the wrapper takes a
+    // window write of zero to word 255.
 `ifndef CONTROL_SCENARIO
     logic sweep_write_q;
+    logic sweep_write_held;
 
     assign sweep_write_q = !u_lane.u_mem.web0_q && u_lane.u_mem.wmask0_q == 4'hf && u_lane.u_mem.addr0_q == 8'hff &&
                            u_lane.u_mem.din0_q == 32'd0;
+    assign sweep_write_held = !u_lane.u_mem.u_macro.u_stand_in.csb0_reg &&
+                              u_lane.u_mem.u_macro.u_stand_in.pending0 == {1'b0, 4'hf, 8'hff, 32'd0};
 
     always_comb begin
       for (int stage = 1; stage <= 10; stage++) begin
         if (u_lane.tap_valid[stage]) begin
-          assert ((frame_busy && cancel) || drain_count >= 5'(16 - stage) ||
-                  (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
-                   sweep_addr >= 8'(stage) && sweep_addr <= 8'(15 + stage)));
+          (* lane = lane *) assert ((frame_busy && cancel) || drain_count >= 5'(16 - stage) ||
+                                    (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
+                                     sweep_addr >= 8'(stage) && sweep_addr <= 8'(15 + stage)));
           if (sweep) begin
-            assert (u_lane.tap_index[stage] == 4'(sweep_addr) - 4'(stage));
+            (* lane = lane *) assert (u_lane.tap_index[stage] == 4'(sweep_addr) - 4'(stage));
           end else if (6'(drain_count) + 6'(stage) <= 6'd31) begin
-            assert (u_lane.tap_index[stage] == 4'(5'd31 - drain_count - 5'(stage)));
+            (* lane = lane *) assert (u_lane.tap_index[stage] == 4'(5'd31 - drain_count - 5'(stage)));
           end
         end
       end
       if (u_lane.near_valid) begin
-        assert ((frame_busy && cancel) || drain_count >= 5'd5 ||
-                (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
-                 sweep_addr >= 8'd11 && sweep_addr <= 8'd26));
+        (* lane = lane *) assert ((frame_busy && cancel) || drain_count >= 5'd5 ||
+                                  (sweep && (cancel || (frame_busy && sweep_addr >= 8'd16 + 8'(frame_cycle))) &&
+                                   sweep_addr >= 8'd11 && sweep_addr <= 8'd26));
       end
       if (!u_lane.u_mem.g_port1.csb1_q) begin
-        assert (frame_busy || !cancel || drain_count >= 5'd15 || (sweep && sweep_addr <= 8'd16));
+        (* lane = lane *) assert (frame_busy || !cancel || drain_count >= 5'd15 || (sweep && sweep_addr <= 8'd16));
       end
       if (!u_lane.u_mem.u_macro.u_stand_in.csb1_reg) begin
-        assert (frame_busy || !cancel || drain_count >= 5'd14 || (sweep && sweep_addr <= 8'd17));
+        (* lane = lane *) assert (frame_busy || !cancel || drain_count >= 5'd14 || (sweep && sweep_addr <= 8'd17));
       end
       if (u_lane.u_mem.rdata1 != u_lane.u_mem.dout1) begin
-        assert (frame_busy || !cancel || drain_count >= 5'd14 || (sweep && sweep_addr <= 8'd17));
+        (* lane = lane *) assert (frame_busy || !cancel || drain_count >= 5'd14 || (sweep && sweep_addr <= 8'd17));
       end
       if (!u_lane.u_mem.csb0_q) begin
-        assert (frame_busy || !cancel || drain_count >= 5'd4 || sweep || sweep_write_q);
+        (* lane = lane *) assert (frame_busy || !cancel || drain_count >= 5'd4 || sweep || sweep_write_q);
       end
-      assert (!u_lane.u_mem.web0_q && !u_lane.u_mem.u_macro.u_stand_in.web0_reg);
-      assert (u_lane.u_mem.dout0 == 32'd0 && u_lane.u_mem.rdata0 == 32'd0);
+      if (sweep && sweep_addr == 8'd255) begin
+        (* lane = lane *) assert (u_lane.u_mem.csb0_q || !sweep_write_q);
+      end
+      if (!sweep && drain_count == 5'd0 && !(frame_busy && cancel) && !u_lane.u_mem.csb0_q && sweep_write_q &&
+          sweep_write_held) begin
+        (* lane = lane *) assert (win_flight[1] && win_lane == 3'(lane));
+      end
+      (* lane = lane *) assert (!u_lane.u_mem.web0_q && !u_lane.u_mem.u_macro.u_stand_in.web0_reg);
+      (* lane = lane *) assert (u_lane.u_mem.dout0 == 32'd0 && u_lane.u_mem.rdata0 == 32'd0);
     end
 `endif
   end
 
-  // Helper invariants of one side, proven with the rest: the frame timing
+  // Helper invariants of one side, proven on their own: the frame timing
   // beside a cancel frame, the window, and the reference line in a start
   // frame
 `ifndef CONTROL_SCENARIO
@@ -262,6 +274,8 @@ module frame_units_side #(
     end
     if (sweep) begin
       assert (drain_count == 5'd0);
+    end else begin
+      assert (sweep_addr == 8'd0);
     end
     if (sweep && frame_busy) begin
       assert (8'(frame_cycle) <= sweep_addr);

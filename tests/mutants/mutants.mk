@@ -1,7 +1,8 @@
 # Equivalence proofs of the surviving mutants
 
-MUTANT_PROOFS := reference:reference blocker:blocker blocker_start:blocker frame_tx:frame:lemma,equivalence,bad \
-                 frame_units:frame:lemma,equivalence,bad
+MUTANT_PROOFS := reference:reference blocker:blocker:registers,memory,proof,bad blocker_start:blocker \
+                 frame_tx:frame:lemma,equivalence,bad \
+                 frame_units:frame:lemma,frame,reference,lane0,lane1,lane2,equivalence,bad
 MUTANTS_OUT = $(BUILD)/mutants
 
 .PHONY: mutant-proofs

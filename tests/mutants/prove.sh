@@ -28,6 +28,7 @@ for task in ${TASKS:-proof bad}; do
   case $task:$status in
     proof:PASS*) echo "prove: $name proof PASS, the mutant changes no compared output" ;;
     lemma:PASS*) echo "prove: $name lemma PASS, the helper invariants of each side hold" ;;
+    frame:PASS*|reference:PASS*|lane[0-9]:PASS*|registers:PASS*|memory:PASS*) echo "prove: $name $task PASS, the helper invariants of this part hold" ;;
     equivalence:PASS*) echo "prove: $name equivalence PASS, the mutant changes no compared output" ;;
     bad:FAIL*) echo "prove: $name bad PASS, the control fails as expected" ;;
     *) echo "prove: $name $task FAIL ($status), see $OUT/${name}_$task.log"; verdict=1 ;;
