@@ -669,17 +669,15 @@ tree builder, so that every sink sits a known number of stages below the pin.
   branches, heads and local trees. Its gate comes off its own root.
 
 Every placement group is kept in one area by the placement regions
-(Floorplan), so a local tree spans one unit and its nets stay short. The
-trunks, the branches and the gate outputs carry a non-default rule of double
-width and spacing on met3 and met4, and the clock layer range of the routers
-is met3 to met4, so that clock nets do not take met1 and met2 (1.66 ohm/um
-against 0.232 at the slow corner). The local trees' driver and middle nets,
-at most 600 um across, keep the default width on the same layers: with the
-rule on them too, the global router could not clear its overflow and kept
-taking the rule off one of them and starting again (runs/015). For 600 um of
-default-width wire the Elmore delay is about 8 ps (0.232 ohm/um, about
-0.19 fF/um) against 4 ps for the wide wire, so the budget below changes by
-less than 0.01 ns a stage.
+(Floorplan), so a local tree spans one unit and its nets stay short. Every
+clock net above the leaves (trunks, branches, gate outputs, driver and middle
+nets) carries a non-default rule of double width and spacing, and the clock
+layer range of the routers is met3 to met4. The router keeps a net inside the
+clock layers only where it has such a rule. With the default rule on the
+driver and middle nets, one driver net of lane 1 took 897 um of met1 and
+486 um of met2 (1.66 ohm/um against 0.232 at the slow corner) round its
+memory, and that stage read 1.207 ns once extracted (runs/016). Only the
+leaf nets, at most 250 um across, keep the default rule and the signal layers.
 
 The stage budget below is taken from the slow Liberty tables
 (``scripts/clock_budget.py``) at each stage's planned load and input edge, with

@@ -535,30 +535,23 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
-# Route the trunks, branches and gate outputs on met3 and met4 with double
-# width and spacing
-# The local trees' driver and middle nets, at most 600 um across, keep the
-# default rule on the same layers. With the rule on them too, the global
-# router could not clear the overflow at the memory pin rows and kept taking
-# it off one of them and starting again.
+# Route every clock net above the leaves on met3 and met4 with double width
+# and spacing
+# The router keeps only nets with a non-default rule inside the clock layers.
+# Driver and middle nets with the default rule took up to 760 um of met1 and
+# met2 each at the memory pin rows (runs/016), where one such stage read
+# 1.207 ns once extracted.
 proc apply_trunk_rule {} {
   global clock_trunk_rule
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule $clock_trunk_rule]
   set count 0
-  set local 0
   foreach net [clock_trunk_nets] {
     $net setSigType CLOCK
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {_driver\d*$|_middle\d*$|^memory_clock_middle} [[$driver getInst] getName]]} {
-      $net setNonDefaultRule NULL
-      incr local
-      continue
-    }
     $net setNonDefaultRule $rule
     incr count
   }
-  puts "tree: rule $clock_trunk_rule on $count clock nets above the drivers, default rule on $local driver and middle nets"
+  puts "tree: rule $clock_trunk_rule on $count clock nets above the leaves"
 }
 
 # Branch of the clk distribution that a net lies below, or an empty string

@@ -237,7 +237,6 @@ set eco_setup_margin 0.05
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
 
 remove_fillers
-global_route -start_incremental
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
 estimate_parasitics -placement
@@ -284,24 +283,44 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Reroute every net on a changed cell
-set nets {}
+# Route every net again, globally and then in detail
+# With only the nets on changed cells rerouted, the incremental global route
+# gave 993 nets new guides while 694 of them kept their old wires, took the
+# trunk rule off three clock nets, and the detailed router began from 26,258
+# violations and was still at 8,139 after its seventh iteration (runs/017).
+# From a fresh global route the first detailed route of the same layout
+# converged in 49 minutes.
+set changed_nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set changed_nets [$net getName] 1
     }
   }
 }
-dict for {name net} $nets {
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+puts "eco: [dict size $changed_nets] nets on changed cells, $rerouted nets routed again"
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_final_congestion_iterations \
+  -congestion_report_file $build_dir/5_3_eco_congestion.rpt -verbose
+
+# Repair antennas on the new guides before the detailed route, as the global
+# route stage does
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# Route in detail
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 

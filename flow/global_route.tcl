@@ -21,27 +21,47 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Sum the overflow in a congestion report and stop over the limit
-# The router writes the report only where overflow is left, so a report of an
-# earlier run must not stand in for it.
+# Remove congestion reports of an earlier run
 foreach stale [glob -nocomplain $build_dir/5_1_grt_congestion*.rpt] {
   file delete $stale
 }
-proc check_overflow {report_file limit} {
-  set overflow 0
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    foreach line [split [read $report] "\n"] {
-      if {[regexp {overflow:\s*(\d+)} $line -> count]} {
-        incr overflow $count
+
+# Run a global route and return the overflow of its final congestion table
+# The congestion report file is a snapshot from the start of the extra
+# iterations, written late or not at all, so the router's own table is read
+# from its log instead. An incremental route prints no table, only GRT-0115
+# where congestion is left, and returns -1 then.
+proc route_with_overflow {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  return [overflow_in_log $log [expr {[lsearch -exact $args -end_incremental] >= 0}]]
+}
+
+proc overflow_in_log {log incremental} {
+  set overflow ""
+  set table [string last "Final congestion report" $log]
+  if {$table >= 0} {
+    foreach line [split [string range $log $table end] "\n"] {
+      if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
+        set overflow $total
+        break
       }
     }
-    close $report
   }
-  if {$overflow > $limit} {
-    utl::error FLW 23 "Global routing left an overflow of $overflow, over the limit of $limit."
+  if {$overflow ne ""} {
+    return $overflow
   }
-  puts "grt: overflow $overflow, limit $limit"
+  if {[string first "GRT-0115" $log] >= 0} {
+    return -1
+  }
+  if {$incremental} {
+    return 0
+  }
+  utl::error FLW 24 "The global route printed no final congestion table."
 }
 
 # Count the clock nets that keep the trunk rule
@@ -56,9 +76,9 @@ puts "grt: $clock_trunk_rule on $wide_nets clock nets"
 
 # Route, and stop on more overflow than detailed routing can take up
 pin_access
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
-check_overflow $build_dir/5_1_grt_congestion.rpt $route_overflow_limit
+set overflow [route_with_overflow -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose]
+puts "grt: first route, overflow $overflow"
 estimate_parasitics -global_routing
 report_stage $build_dir/5_1_grt_before_repair.rpt grt
 
@@ -83,24 +103,29 @@ proc legalize_wide {} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 global_route -start_incremental
 legalize_wide
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
-check_overflow $build_dir/5_1_grt_congestion_design.rpt $route_overflow_limit
+set overflow [route_with_overflow -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt]
+puts "grt: route after design repair, [expr {$overflow < 0 ? "congestion left" : "no congestion"}]"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 legalize_wide
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
-check_overflow $build_dir/5_1_grt_congestion_timing.rpt $route_overflow_limit
+set overflow [route_with_overflow -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt]
+puts "grt: route after timing repair, [expr {$overflow < 0 ? "congestion left" : "no congestion"}]"
 
 # Route the repaired netlist again from scratch
 # The incremental routes after repair leave the clock's driver nets on
 # detours: on the same database a fresh route read 3.426 ns latest and
 # 0.705 ns skew on clk at the slow corner, against 3.799 ns and 1.073 ns.
 pin_access
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/5_1_grt_congestion_final.rpt -verbose
-check_overflow $build_dir/5_1_grt_congestion_final.rpt $route_overflow_limit
+set overflow [route_with_overflow -congestion_iterations $route_final_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_final.rpt -verbose]
+if {$overflow < 0 || $overflow > $route_overflow_limit} {
+  utl::error FLW 23 "Global routing left an overflow of $overflow, over the limit of $route_overflow_limit."
+}
+puts "grt: final route, overflow $overflow, limit $route_overflow_limit"
 
 # Repair antennas on the guides, macro inputs included
 # The memory views that the flow reads give their inputs a gate area, so that

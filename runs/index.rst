@@ -303,3 +303,25 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 812,757 after the diodes
      - 016_tx_column
+   * - The same, routed to the end; ECO stopped, final stage without it
+     - 46efdec RTL, flow of 9635938
+     - detailed route clean after three antenna rounds; ECO stopped at 8,139
+       violations; final layout without the ECO
+     - -0.322 (extracted, no ECO)
+     - -19.155
+     - -0.007 (ff)
+     - 0
+     - 0 after the route stage
+     - about 813,000 (grt's 812,757 and 243 diodes, no fill)
+     - 017_clock_rule_and_eco
+   * - Trunk rule on every clock net above the leaves, scratch build
+     - 46efdec RTL, flow of this record's commit
+     - first detailed route clean; final stage on it in a scratch copy (no
+       antenna rounds, no ECO)
+     - -0.393 (extracted, no ECO); +0.015 (global route)
+     - -5.810
+     - -0.075 (ff, same extraction); -0.067 (global route)
+     - 0 after 150 rounds
+     - 0 after the first route
+     - 818,669 after the global route stage
+     - 017_clock_rule_and_eco
