@@ -351,3 +351,17 @@ judged on them. What is left for the structure:
 - A rule of single width and double spacing keeps a net on the clock layers
   too (a rule of single width on the middles routed as the double one did,
   above) with less capacitance than double width.
+
+Rev B's port entries, tried again
+---------------------------------
+
+``signoff run`` (version 1.6d) with ``--only sdc -v`` on the runs/014 rev B
+database and the copy of rev B's SDC with 5.0 ns on the TX inputs and 6.0 ns
+on the outputs, below rev B's own 6.1 ns and 6.7 ns, passed again::
+
+   PASS  sdc          21 of 21 items passed, 311 s
+           pass input_delay/func: holds at 3 corners
+           pass output_delay/func: holds at 3 corners
+
+So the locked rev A entries still judge rev B's ports, and the tool row
+``revb_port_budgets`` stays.
