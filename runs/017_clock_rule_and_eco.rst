@@ -365,3 +365,43 @@ on the outputs, below rev B's own 6.1 ns and 6.7 ns, passed again::
 
 So the locked rev A entries still judge rev B's ports, and the tool row
 ``revb_port_budgets`` stays.
+
+ECO with every net routed again
+-------------------------------
+
+The changed ECO (``flow/eco.tcl`` of this commit) ran in a scratch copy (12
+threads) on the first detailed route of the build with the rule on every
+clock net, that is without the 438 diodes of the route stage's rounds, which
+the ECO's own repair on the guides stands in for here:
+
+   eco_electrical: slow setup WNS -0.460 ns, TNS -15.261 ns, hold WNS 0.002 ns
+   eco_electrical: fast setup WNS 4.608 ns, TNS 0.000 ns, hold WNS -0.075 ns
+   eco_repaired: slow setup WNS 0.055 ns, TNS 0.000 ns, hold WNS 0.261 ns
+   eco_repaired: fast setup WNS 4.608 ns, TNS 0.000 ns, hold WNS 0.030 ns
+   eco: 256 new or resized cells
+   eco: 469 nets on changed cells, 87833 nets routed again
+
+Its fresh global route ended with no overflow (10 min 23 s), and the repair
+on the new guides put in 1,141 diodes (1,120 in its first round). The
+detailed route then fell as a first route does::
+
+   64649 45128 41097 9286 2859 1677 1316 1130 928 665 432 266 225 161 133
+   107 107 107 31 30 30 12 12 12 12 12 12
+
+The last six iterations left the same 12 violations (8 met1 shorts, 2 met1
+spacing, one short and one spacing on met2), so the ECO's route does
+converge where the incremental one did not, but not to zero inside its 30
+iterations here. The run had not ended when this record was written (it
+still had its last iterations, the antenna rounds and the final stage to
+go), so there are no timing or clock figures of an ECO'd layout of the
+committed flow yet.
+
+What was not run
+----------------
+
+- The route stage of the committed flow (rule on every clock net) to its
+  end: its antenna rounds were stopped for the ECO trial, so the main build
+  holds that flow with valid stamps through the global route stage only.
+- ``make signoff`` of any layout of this record. The sign-off run above
+  covers eight checks of the runs/016 build's routed layout without ECO.
+- Idle power, the hand-off views and rev B on these layouts.
