@@ -386,15 +386,14 @@ on the new guides put in 1,141 diodes (1,120 in its first round). The
 detailed route then fell as a first route does::
 
    64649 45128 41097 9286 2859 1677 1316 1130 928 665 432 266 225 161 133
-   107 107 107 31 30 30 12 12 12 12 12 12
+   107 107 107 31 30 30 12 12 12 12 12 12 5 4 4 4
 
-The last six iterations left the same 12 violations (8 met1 shorts, 2 met1
-spacing, one short and one spacing on met2), so the ECO's route does
-converge where the incremental one did not, but not to zero inside its 30
-iterations here. The run had not ended when this record was written (it
-still had its last iterations, the antenna rounds and the final stage to
-go), so there are no timing or clock figures of an ECO'd layout of the
-committed flow yet.
+So the ECO's route converges where the incremental one did not, but it ended
+its 30 iterations with 4 violations left, and the antenna check after it
+found 93 nets over the rule (461 diodes), which start another detailed route.
+The run had not ended when this record was written, so there are no timing
+or clock figures of an ECO'd layout of the committed flow yet, and a route
+that ends with violations would fail the stage's own checks there.
 
 What was not run
 ----------------
