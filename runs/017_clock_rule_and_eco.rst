@@ -392,8 +392,10 @@ So the ECO's route converges where the incremental one did not, but it ended
 its 30 iterations with 4 violations left, and the antenna check after it
 found 93 nets over the rule (461 diodes), which start another detailed route.
 The run had not ended when this record was written, so there are no timing
-or clock figures of an ECO'd layout of the committed flow yet, and a route
-that ends with violations would fail the stage's own checks there.
+or clock figures of an ECO'd layout of the committed flow yet. Note that
+neither the route stage nor the ECO counts the violations that its last
+detailed route leaves: only sign-off's ``routing`` and ``drc`` checks would
+show them, so the stages should stop on a non-empty DRC report.
 
 What was not run
 ----------------
