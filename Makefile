@@ -34,6 +34,7 @@ SETTINGS := flow/settings.tcl flow/names.tcl
 TIMING := flow/timing.tcl flow/rc.tcl flow/checks.tcl $(SDC)
 TREE := flow/settings_tree.tcl flow/clock.tcl flow/regions.tcl
 ROUTE := flow/settings_route.tcl
+ROUTE_CHECKS := flow/route_checks.tcl
 # The final stage takes the ECO's database, or the routed one with FINAL_FROM=route
 FINAL_FROM ?= eco
 FINAL_INPUT := $(if $(filter eco,$(FINAL_FROM)),5_3_eco.odb,5_route.odb)
@@ -63,8 +64,8 @@ help:
 	@echo "  make cts_tree         clock trees and their balance, $(B)/4_1_cts.odb"
 	@echo "  make cts              timing repair on the built trees, $(B)/4_cts.odb"
 	@echo "  make grt              global routing, repair and antennas, $(B)/5_1_grt.odb"
-	@echo "  make route            detailed routing, antennas and fill, $(B)/5_route.odb"
-	@echo "  make eco              timing repair on the routed database, $(B)/5_3_eco.odb"
+	@echo "  make route            detailed routing for the ECO's extraction, $(B)/5_route.odb"
+	@echo "  make eco              timing repair, every net routed again, antennas and fill, $(B)/5_3_eco.odb"
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"
@@ -175,13 +176,13 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 
 $(STAMPS)/route: $(STAMPS)/grt FORCE
 	@$(STAGE) route $@ $(B)/logs/5_2_route.log \
-	  -i flow/detail_route.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/grt \
+	  -i flow/detail_route.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/grt \
 	  -o $(B)/5_route.odb \
 	  -- env $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAGE) eco $@ $(B)/logs/5_3_eco.log \
-	  -i flow/eco.tcl -i flow/eco_extract.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
+	  -i flow/eco.tcl -i flow/eco_extract.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
 	  -o $(B)/5_3_eco.odb \
 	  -- sh -c '$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_extract.tcl && \
 	  $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl'

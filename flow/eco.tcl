@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/names.tcl
 source flow/checks.tcl
+source flow/route_checks.tcl
 
 set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -320,9 +321,11 @@ global_route -congestion_iterations $route_final_congestion_iterations \
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
-# Route in detail
+# Route in detail, up to the router's own limit as in the route stage
+# At 30 iterations the trial on the rule build stopped at 4 shorts (runs/017).
+set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+  -droute_end_iter $first_route_end_iteration -verbose 1
 
 # Antennas on the rerouted nets, then fill
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
@@ -337,5 +340,15 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies $power_net $ground_net
+
+# Stop on route violations or antenna violations left, after writing the
+# database so that they can be read
+set violations [route_violations $build_dir/5_3_eco_drc.rpt]
+set antenna_left [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
+if {$violations > 0 || $antenna_left > 0} {
+  write_db $build_dir/5_3_eco_failed.odb
+  utl::error FLW 27 "ECO route left $violations route violations and $antenna_left nets over the antenna rule"
+}
+puts "eco: no route or antenna violations left"
 
 write_db $build_dir/5_3_eco.odb
