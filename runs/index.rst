@@ -325,3 +325,23 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0 after the first route
      - 818,669 after the global route stage
      - 017_clock_rule_and_eco
+   * - Route and ECO stages of the committed flow, main build
+     - 46efdec RTL, flow of 4d88bf2
+     - route stage clean (first detailed route); ECO in its fourth antenna round when stopped by the session's end
+     - -0.393 (extracted route stage); +0.055 (ECO timer)
+     - -5.810
+     - -0.075 (ff, extracted route stage); +0.030 (ECO timer)
+     - 0 (ECO's fresh global route)
+     - 0 after the route stage; ECO not finished
+     - 821,529 after the ECO's repair, before diodes
+     - 018_eco_full_route
+   * - Local trees split by memory side, scratch clone
+     - 46efdec RTL, flow of 4d88bf2 with the trial's change
+     - tree stage and global-route estimates; not adopted
+     - 
+     - 
+     - 
+     - 0 to 9 (plain global route, 40 rounds)
+     - not routed in detail
+     - 
+     - 018_eco_full_route

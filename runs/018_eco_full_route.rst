@@ -1,0 +1,204 @@
+ECO with every net routed again, on the committed flow
+======================================================
+
+This record covers the route and ECO stages of the committed flow on the
+main build (clock rule on every clock net above the leaves, flow of
+``a428c6e`` through global routing, route and ECO stages of ``4d88bf2``,
+RTL of ``46efdec``), whose ECO did not finish in the session, and a fourth
+trial of the local clock trees that was judged on global-route estimates
+only.
+
+Route stage
+-----------
+
+The ECO destroys every signal wire and routes the whole design again, so
+the route stage's antenna rounds (68 of its 107 minutes in runs/017) produced
+wires that were never kept. The route stage now ends at its first detailed
+route, which serves the ECO's extraction, and stops with FLW-0026 when the
+router's report lists a violation. Antenna repair and fill are done in the
+ECO only. ``route_violations`` counts the ``violation type:`` lines of the
+router's report: it read 4 on the ECO trial's report of runs/017, 0 on a
+clean report, and stopped with FLW-0025 on a missing file.
+
+The route stage's record was taken over from the route run of runs/017 on
+the same global route database (stamp unchanged) at the same thread count
+(12): that run wrote ``5_2_route_drt.odb`` after its first detailed route and
+was stopped in its first antenna round. The script of the new stage runs the
+same commands up to that point, so its database is that file; the stage's
+record was written from its new key and the old run's log kept beside it.
+The first detailed route::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 4855822 um.
+   [INFO DRT-0267] cpu time = 05:22:15, elapsed time = 00:59:32, memory = 4836.08 (MB), peak = 5506.71 (MB)
+
+ECO
+---
+
+The ECO read the extraction of that route at each corner::
+
+   eco: slow setup WNS -0.393 ns, TNS -5.810 ns, hold WNS 0.002 ns
+   eco: fast setup WNS 4.608 ns, TNS 0.000 ns, hold WNS -0.075 ns
+   eco: typ setup WNS 4.356 ns, hold WNS -0.082 ns
+   eco: electrical pass 1, 161 drivers of violating nets, 125 sized up, 36 at their largest, 25 pins on clock nets, ports or macros
+   eco: electrical pass 4, 91 drivers of violating nets, 1 sized up, 90 at their largest, 25 pins on clock nets, ports or macros
+   eco: 90 nets split by buffers
+   eco_repaired: slow setup WNS 0.055 ns, TNS 0.000 ns, hold WNS 0.261 ns
+   eco_repaired: fast setup WNS 4.608 ns, TNS 0.000 ns, hold WNS 0.030 ns
+   eco_repaired: typ setup WNS 4.356 ns, hold WNS 0.102 ns
+   eco: 256 new or resized cells
+   eco: 469 nets on changed cells, 87833 nets routed again
+
+Up to this point the log is line for line that of the ECO trial of runs/017.
+The fresh global route ended with no overflow (6.197 M um), the repair on its
+guides put in 1,141 diodes in five rounds (1,120, 14, 3, 2, 2), and the
+detailed route went from 64,649 violations to 0 in 35 iterations and 93
+minutes, where the trial had stopped at 4 at its 30-iteration limit::
+
+   64649 45128 41097 9286 2859 1677 1316 1130 928 665 432 266 225 161 133
+   107 107 107 31 30 30 12 12 12 12 12 12 5 4 4 4 4 4 2 0
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 4815790 um.
+   [INFO DRT-0267] cpu time = 07:52:11, elapsed time = 01:33:17, memory = 6884.30 (MB), peak = 7287.77 (MB)
+   [INFO ANT-0002] Found 93 net violations.
+   [INFO GRT-0015] Inserted 461 diodes.
+
+Local trees split by memory side (trial, not adopted)
+-----------------------------------------------------
+
+The slowest stage of the extracted clock in runs/017 is a lane 1 driver whose
+2.4 mm net runs round the lane's memory to middles on both sides of it. A
+fourth structure was tried in a scratch clone of ``4d88bf2`` (3 threads),
+from the placed database of the main build:
+
+* the clustering of middles and leaves first parts items that lie on
+  opposite sides of a memory (with its halo), the others going with the
+  nearer side, and the driver level counts the gate's own position in its
+  600 um span (v1);
+* as v1, and the far clock pins of the TX, RX and blocker memories get a
+  driver of their own at their gate or stand-in, then a middle and a leaf
+  beside the pin (v2).
+
+Each was judged at the tree stage, on a plain global route of all nets (the
+flow's adjustments and 40 congestion rounds, no repair) and on a global route
+of the 758 clock nets alone, with ``scripts/clock_report.tcl`` on the
+estimated parasitics. Slow corner, late arrivals over every register and
+memory clock pin, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion
+     - Skew
+     - Clock pins over 0.5 ns
+   * - Tree stage, committed flow
+     - 3.207
+     - 0.536
+     - 0
+   * - Tree stage, v1 and v2
+     - 3.225
+     - 0.569
+     - 0
+   * - Global route, committed flow
+     - 3.507
+     - 0.687
+     - 18
+   * - Global route, v1
+     - 3.611
+     - 0.719
+     - 17
+   * - Global route, v2
+     - 3.419
+     - 0.558
+     - 17
+   * - Clock nets alone, committed flow
+     - 3.286
+     - 0.546
+     - 13
+   * - Clock nets alone, v2
+     - 3.266
+     - 0.552
+     - 13
+
+The split did take the long driver nets out (lane 1's longest driver net on
+the global route from 1,835 um to 1,000 um, its three pins over the slew
+limit gone), but the insertion moved by no more than the scatter of the
+global route itself: nets that the trial did not change were routed 1,504,
+1,642 and 1,559 um long (the ``clk`` trunk) in the three routes. With the
+clock nets routed alone the two structures are within 0.02 ns. v2 on the
+global route, stage by stage (late arrival of ``g_lane[1]`` ``step_sum_i[3]``
+at 3.419 ns): root 0.664, branch 0.730 (0.578 ns edge at its input), gate
+0.616, driver 0.516, middle 0.487, leaf 0.397. The root, branch and gate take
+about 2.0 ns before any local tree, against 1.53 ns in the stage budget, and
+the root's trunk sets 13 of the 17 pins over the slew limit: the root buffer
+(clkbuf_16) drives about 1.55 mm and the 12 branch inputs, 0.385 pF, at about
+0.59 ns, and no stronger non-inverting cell exists in the library. A trunk
+repeater would add a stage, which with two delay cells on a branch passes the
+limit of eight. The trial was not adopted; the committed flow is unchanged.
+It was not routed in detail, and the scatter of the global route was not
+measured by repeating it.
+
+The antenna rounds after it::
+
+   round 1: [INFO ANT-0002] Found 93 net violations.   461 diodes, detailed route 16,134 -> 0 in 25 iterations, 85 minutes
+   round 2: [INFO ANT-0002] Found 9 net violations.    50 diodes, detailed route 3,379 -> 0 in 20 iterations, 53 minutes
+   round 3: [INFO ANT-0002] Found 2 net violations.    10 diodes, detailed route 1,044 -> 0 in 16 iterations, 34 minutes
+   round 4: [INFO ANT-0002] Found 2 net violations.    still routing when the session's work landed
+
+Each antenna round is a route of its own (85 minutes for the first), because
+the repair works with the global route stage's margin: at 50% it found 402
+nets to treat where the checker had found 93, put diodes on them, and routed
+those 402 nets again globally, so their detailed wires left the new guides,
+and it took the trunk rule off two clock nets on the way::
+
+   [INFO ANT-0002] Found 93 net violations.
+   [INFO GRT-0012] Found 402 antenna violations.
+   [INFO GRT-0015] Inserted 461 diodes.
+   [INFO GRT-0009] rerouting 402 nets.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: tx_clk_d010844
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_free_control10785_d211497
+   [INFO ANT-0002] Found 9 net violations.
+   [INFO GRT-0012] Found 42 antenna violations.
+   [INFO GRT-0009] rerouting 42 nets.
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO GRT-0012] Found 8 antenna violations.
+   [INFO GRT-0009] rerouting 8 nets.
+
+The margin belongs to the repair on the guides, before any wire exists.
+After the detailed route the ECO's repair now works with no margin, and its
+antenna routes run to the router's own limit of 64 iterations, so that the
+last of them does not stop at 30 with violations left. This is committed
+after ``4d88bf2`` and has not been run. It may not remove the cost
+altogether: in the third round 10 diodes on 8 rerouted nets still left the
+detailed route 1,044 violations to clear. Why so small a change costs so
+much was not read from the database.
+
+After the third round's route two nets were again over the rule, and the
+fourth round was still routing when the session's work had to land. The end
+of the session stops it, so this run gives no ECO'd layout, no final
+stage and no sign-off figures. The route stage's database and record stay
+valid, and the next ECO run starts from them.
+
+Rev B's port entries, tried again
+---------------------------------
+
+``signoff run`` (still version 1.6d) with ``--only sdc -v`` on the runs/014
+rev B database, with the copy of rev B's SDC at 5.0 ns on the TX inputs and
+6.0 ns on the outputs, passed as before::
+
+   PASS  sdc          21 of 21 items passed, 675 s
+           pass input_delay/func: holds at 3 corners
+           pass output_delay/func: holds at 3 corners
+
+The tool row ``revb_port_budgets`` stays.
+
+Not run
+-------
+
+The final stage, GDS, ``make clock-report``, idle power, the sign-off
+command and rev B on the committed flow: none of them has a database to run
+on until the ECO finishes.
