@@ -327,14 +327,19 @@ set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
 
-# Antennas on the rerouted nets, then fill
+# Antennas on the routed nets, then fill
+# Repair here with no margin. With the guides' 50% the repair treated 402
+# nets where the checker found 93, routed all of them again globally, took
+# the trunk rule off two clock nets, and each round became a route of 40 to
+# 85 minutes (runs/018).
+set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   if {![check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]} {
     break
   }
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
+    -droute_end_iter $first_route_end_iteration -verbose 1
 }
 filler_placement $filler_cells
 global_connect
