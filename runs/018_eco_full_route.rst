@@ -172,7 +172,7 @@ The margin belongs to the repair on the guides, before any wire exists.
 After the detailed route the ECO's repair now works with no margin, and its
 antenna routes run to the router's own limit of 64 iterations, so that the
 last of them does not stop at 30 with violations left. This is committed
-after ``4d88bf2`` and has not been run. It may not remove the cost
+in ``9595419`` and has not been run. It may not remove the cost
 altogether: in the third round 10 diodes on 8 rerouted nets still left the
 detailed route 1,044 violations to clear. Why so small a change costs so
 much was not read from the database.
