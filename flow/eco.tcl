@@ -330,7 +330,7 @@ detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
 # Antennas on the routed nets, then fill
 # Repair here with no margin. With the guides' 50% the repair treated 402
 # nets where the checker found 93, routed all of them again globally, took
-# the trunk rule off two clock nets, and each round became a route of 40 to
+# the trunk rule off two clock nets, and each round became a route of 34 to
 # 85 minutes (runs/018).
 set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
