@@ -4,9 +4,8 @@ ECO with every net routed again, on the committed flow
 This record covers the route and ECO stages of the committed flow on the
 main build (clock rule on every clock net above the leaves, flow of
 ``a428c6e`` through global routing, route and ECO stages of ``4d88bf2``,
-RTL of ``46efdec``), whose ECO did not finish in the session, and a fourth
-trial of the local clock trees that was judged on global-route estimates
-only.
+RTL of ``46efdec``), the final stage on its ECO, and a fourth trial of the
+local clock trees that was judged on global-route estimates only.
 
 Route stage
 -----------
@@ -147,7 +146,10 @@ The antenna rounds after it::
    round 1: [INFO ANT-0002] Found 93 net violations.   461 diodes, detailed route 16,134 -> 0 in 25 iterations, 85 minutes
    round 2: [INFO ANT-0002] Found 9 net violations.    50 diodes, detailed route 3,379 -> 0 in 20 iterations, 53 minutes
    round 3: [INFO ANT-0002] Found 2 net violations.    10 diodes, detailed route 1,044 -> 0 in 16 iterations, 34 minutes
-   round 4: [INFO ANT-0002] Found 2 net violations.    still routing when the session's work landed
+   round 4: [INFO ANT-0002] Found 2 net violations.    detailed route 252 -> 0 in 7 iterations, about 12 minutes
+   round 5: [INFO ANT-0002] Found 0 net violations.
+   eco: no route or antenna violations left
+   eco: done in 18511 s
 
 Each antenna round is a route of its own (85 minutes for the first), because
 the repair works with the global route stage's margin: at 50% it found 402
@@ -177,11 +179,72 @@ altogether: in the third round 10 diodes on 8 rerouted nets still left the
 detailed route 1,044 violations to clear. Why so small a change costs so
 much was not read from the database.
 
-After the third round's route two nets were again over the rule, and the
-fourth round was still routing when the session's work had to land. The end
-of the session stops it, so this run gives no ECO'd layout, no final
-stage and no sign-off figures. The route stage's database and record stay
-valid, and the next ECO run starts from them.
+The stage took 18,511 s (5.1 hours) at 12 threads, 4.2 hours of it in
+detailed routes.
+
+Final layout
+------------
+
+``make final`` (8 threads, 179 s) on the ECO's database, with the ECO script
+of ``4d88bf2`` that made it::
+
+   final: slow setup WNS 0.034 ns, TNS 0.000 ns, hold WNS 0.321 ns
+   final: fast setup WNS 4.670 ns, TNS 0.000 ns, hold WNS 0.032 ns
+
+``make clock-report`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Largest clock slew
+     - Clock pins over 0.5 ns
+   * - ss_100C_1v60
+     - 3.500 (over the limit by less than 1 ps)
+     - 0.753
+     - 0.594 (``g_lane[1].lane_clk_middle11256/A``)
+     - 24
+   * - tt_025C_1v80
+     - 1.929
+     - 0.423
+     - 0.374
+     - 0
+   * - ff_n40C_1v95
+     - 1.275
+     - 0.274
+     - 0.270
+     - 0
+
+Latest sink at the slow corner, stage by stage::
+
+   clkbuf_16        0.585 ns   0.585 ns  clk_root_buffer10800
+   clkbuf_16        1.302 ns   0.716 ns  clk_branch_g_lane_1__u_cg_u_cell_buffer10794
+   sdlclkp_4        1.937 ns   0.635 ns  g_lane[1].u_cg.u_cell
+   clkbuf_16        2.668 ns   0.732 ns  g_lane[1].lane_clk_driver11253
+   clkbuf_16        3.208 ns   0.539 ns  g_lane[1].lane_clk_middle11256
+   clkbuf_16        3.496 ns   0.289 ns  g_lane[1].lane_clk_leaf11259
+   sink             3.500 ns   0.004 ns  g_lane[1].u_lane.u_mem.rdata1[1]$_DFF_P_/CLK
+
+These are the best extracted clock figures so far (runs/017 without ECO:
+3.576 ns and 0.798 ns), and they still miss: the clock report fails on
+insertion, skew and the 24 pins over the slew limit. The latest stage is
+again the lane 1 driver round its memory.
+
+Signal slew got worse with the full reroute. The final stage's report lists
+signal pins far over the limit, the worst behind repair's wire buffers and
+the ECO's splits::
+
+   wire8635/A                              0.50    3.25   -2.75 (VIOLATED)
+   wire3995/A                              0.50    2.54   -2.04 (VIOLATED)
+   _064751_/B2                             0.50    2.46   -1.96 (VIOLATED)
+   eco_split12216/A                        0.50    2.07   -1.57 (VIOLATED)
+
+Their cause was not read in this session. The ECO's sizing and splits were
+timed on the route stage's wires (and the splits on placement estimates),
+and every net was then routed again, so the ECO never saw the wires that it
+handed on.
 
 Rev B's port entries, tried again
 ---------------------------------
@@ -199,6 +262,5 @@ The tool row ``revb_port_budgets`` stays.
 Not run
 -------
 
-The final stage, GDS, ``make clock-report``, idle power, the sign-off
-command and rev B on the committed flow: none of them has a database to run
-on until the ECO finishes.
+GDS, idle power, the hand-off views, the full sign-off command, the own
+checks other than the clock report, and rev B on this layout.

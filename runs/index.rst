@@ -327,13 +327,13 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 017_clock_rule_and_eco
    * - Route and ECO stages of the committed flow, main build
      - 46efdec RTL, flow of 4d88bf2
-     - route stage clean (first detailed route); ECO in its fourth antenna round when stopped by the session's end
-     - -0.393 (extracted route stage); +0.055 (ECO timer)
-     - -5.810
-     - -0.075 (ff, extracted route stage); +0.030 (ECO timer)
+     - final layout (route stage clean, ECO with four antenna rounds clean); GDS and sign-off not run
+     - +0.034 (final, extracted); -0.393 before the ECO
+     - 0.000
+     - +0.032 (ff, final, extracted); -0.075 before the ECO
      - 0 (ECO's fresh global route)
-     - 0 after the route stage; ECO not finished
-     - 821,529 after the ECO's repair, before diodes
+     - 0 after the route stage and after the ECO (router's reports)
+     - 821,529 after the ECO's repair, before its diodes and fill
      - 018_eco_full_route
    * - Local trees split by memory side, scratch clone
      - 46efdec RTL, flow of 4d88bf2 with the trial's change
