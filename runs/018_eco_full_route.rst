@@ -241,7 +241,16 @@ the ECO's splits::
    _064751_/B2                             0.50    2.46   -1.96 (VIOLATED)
    eco_split12216/A                        0.50    2.07   -1.57 (VIOLATED)
 
-Their cause was not read in this session. The ECO's sizing and splits were
+The worst two are short chains of the global route stage's repair buffers
+in the channel east of lane 1's memory: ``wire8636`` (buf_6 at 1067, 541 um)
+drives ``wire8635`` (buf_8 at 1315, 696 um) and one diode, about 400 um
+apart, and ``wire3996`` (buf_8) drives ``wire3995`` (buf_6) over a similar
+distance. In the slow corner's SPEF each of the two nets carries about 0.54 pF
+(``*D_NET`` of ``net8635`` 0.541616, of ``net3995`` 0.533001), the load of
+roughly 2.5 mm of wire for a 400 um distance, so they were routed far round.
+The ECO's fresh global route, which needs its 150 rounds to end with no
+overflow, is the likely place of the detours; its guides for these nets were
+not read in this session. The ECO's sizing and splits were
 timed on the route stage's wires (and the splits on placement estimates),
 and every net was then routed again, so the ECO never saw the wires that it
 handed on.
