@@ -255,6 +255,62 @@ timed on the route stage's wires (and the splits on placement estimates),
 and every net was then routed again, so the ECO never saw the wires that it
 handed on.
 
+Sign-off checks of the final layout
+-----------------------------------
+
+``signoff run signoff/ebla_xmc.toml --only slack,electrical,clocks -j 8`` on
+the main build (output in a scratch folder)::
+
+   OPEN  electrical   7 of 19 items passed, 216 s
+   FAIL  slack        36 of 37 items passed, 217 s
+           fail pending/*: nothing fails under the pending row ebla_xmc:slack: remove the row
+   PASS  clocks       16 of 16 items passed, 317 s
+   figures: period_ns=12.207 setup_slack_ns=0.034485 hold_slack_ns=0.03173
+
+Every timing item passes, so the ``ebla_xmc:slack`` row is removed. Worst
+paths (the estimates on memory paths rest on the memories' typical-only
+views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slack
+     - Path
+   * - setup, func, ss_100C_1v60
+     - +0.034 ns
+     - ``u_frame.frame_cycle[0]`` to ``u_ref.line[390]``
+   * - setup, func, tt_025C_1v80
+     - +4.430 ns
+     - ``g_lane[1]`` memory ``dout1[29]`` to its ``rdata1[29]``
+   * - setup, func, ff_n40C_1v95
+     - +4.670 ns
+     - the same
+   * - hold, func and shift, ss_100C_1v60
+     - +0.252 ns
+     - ``scan_in[5]`` to ``g_lane[1].u_lane.word_d[1][72]`` (SCD)
+   * - hold, func and shift, tt_025C_1v80
+     - +0.107 ns
+     - the same
+   * - hold, func and shift, ff_n40C_1v95
+     - +0.032 ns
+     - ``u_regs.taps[336]`` to ``u_tx.tap_operand[16]``
+   * - setup, shift, every corner
+     - at least +22.775 ns
+     - memory read of ``g_lane[1]``
+
+``clocks`` passes every item: clock-pin slew at tt_025C_1v80 at most 120.7 ps
+(``u_tx.parts[246]``, limit 150 ps), port registers of ``clk`` within
+0.353 ns of the mean arrival at ss_100C_1v60 (``g_lane[1]`` ``csb0_q``, limit
+0.5 ns), of ``reg_clk`` within 0.026 ns.
+
+``electrical`` fails on signal slew and on memory outputs: 429 pins over the
+slew limit at ss_100C_1v60 (worst ``wire8635/A`` 3.247 ns), 63 at
+tt_025C_1v80 and 32 at ff_n40C_1v95, and 5 memory outputs over their
+capacitance limit, all of lane 1's port 1 (worst ``dout1[17]`` 106.2 fF
+against 27.56 fF), so those nets were detoured too. Before the ECO's reroute
+(runs/017, without ECO) there were 306 pins over, worst 1.344 ns.
+
 Rev B's port entries, tried again
 ---------------------------------
 
@@ -271,5 +327,7 @@ The tool row ``revb_port_budgets`` stays.
 Not run
 -------
 
-GDS, idle power, the hand-off views, the full sign-off command, the own
-checks other than the clock report, and rev B on this layout.
+GDS, idle power, the hand-off views, the sign-off checks other than
+``slack``, ``electrical`` and ``clocks`` (``drc``, ``lvs``, ``routing``,
+``antenna`` and ``ir`` among them), the own checks other than the clock
+report, and rev B on this layout.
