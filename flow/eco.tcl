@@ -224,8 +224,10 @@ proc buffer_electrical_violators {drivers} {
     lassign [$inst getLocation] driver_x driver_y
     set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    # Name the new nets apart from the buffers: a net and a cell of one name
+    # make the netlist unreadable to Yosys and Verilator (runs/018)
     insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
-      -location [list $x $y] -buffer_name eco_split -net_name eco_split
+      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
     incr added
     puts [format "eco: net of %s split by a buffer at (%.0f %.0f) for %d loads" $name $x $y [llength $loads]]
   }

@@ -311,6 +311,25 @@ capacitance limit, all of lane 1's port 1 (worst ``dout1[17]`` 106.2 fF
 against 27.56 fF), so those nets were detoured too. Before the ECO's reroute
 (runs/017, without ECO) there were 306 pins over, worst 1.344 ns.
 
+Netlist names of the ECO's splits
+---------------------------------
+
+``signoff run --only drc,lvs,routing,antenna,ir -j 8`` on the GDS of the
+final layout stopped in ``ir``, and ``scripts/idle_power.sh`` on the final
+netlist failed to build its simulation, on the same fault::
+
+   ERROR  ir           0 of 1 items passed, 122 s
+           error run: yosys exited with 1: .../final.v:305915: ERROR: Cannot add cell `\eco_split12152' because a signal with the same name was already created
+   %Error: build/ebla_xmc/6_final.v:305915:25: Unsupported in C: Instance has the same name as variable: 'eco_split12152'
+
+The ECO's splits gave each new buffer and its new net the same name
+(``insert_buffer -buffer_name eco_split -net_name eco_split``), which a
+Verilog netlist cannot hold. The new nets are now named ``eco_split_net``
+(committed after this record's layout, not yet run), so this final netlist
+stays unreadable to Yosys and Verilator, and every check that reads it
+(``ir``, ``lvs``, ``equiv``, ``gatesim``, idle power, scan shift, four-state)
+waits for the next ECO run.
+
 Rev B's port entries, tried again
 ---------------------------------
 
