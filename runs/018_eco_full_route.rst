@@ -315,8 +315,11 @@ Netlist names of the ECO's splits
 ---------------------------------
 
 ``signoff run --only drc,lvs,routing,antenna,ir -j 8`` on the GDS of the
-final layout stopped in ``ir``, and ``scripts/idle_power.sh`` on the final
-netlist failed to build its simulation, on the same fault::
+final layout (``make gds``, 14 s) passed ``antenna`` (1 of 1 items, 89 s), ``routing`` (6 of 6, 302 s) and
+``lvs`` (11 of 11, 770 s, the memories as the kit's black boxes); ``drc`` was
+still running when this record was written. It stopped in ``ir``, and
+``scripts/idle_power.sh`` on the final netlist failed to build its
+simulation, on the same fault::
 
    ERROR  ir           0 of 1 items passed, 122 s
            error run: yosys exited with 1: .../final.v:305915: ERROR: Cannot add cell `\eco_split12152' because a signal with the same name was already created
@@ -327,8 +330,9 @@ The ECO's splits gave each new buffer and its new net the same name
 Verilog netlist cannot hold. The new nets are now named ``eco_split_net``
 (committed after this record's layout, not yet run), so this final netlist
 stays unreadable to Yosys and Verilator, and every check that reads it
-(``ir``, ``lvs``, ``equiv``, ``gatesim``, idle power, scan shift, four-state)
-waits for the next ECO run.
+with Yosys or Verilator (``ir``, ``equiv``, ``gatesim``, idle power, scan
+shift, four-state) waits for the next ECO run. ``lvs`` reads it otherwise and
+passed.
 
 Rev B's port entries, tried again
 ---------------------------------
@@ -346,7 +350,7 @@ The tool row ``revb_port_budgets`` stays.
 Not run
 -------
 
-GDS, idle power, the hand-off views, the sign-off checks other than
-``slack``, ``electrical`` and ``clocks`` (``drc``, ``lvs``, ``routing``,
-``antenna`` and ``ir`` among them), the own checks other than the clock
-report, and rev B on this layout.
+Idle power, the hand-off views, the sign-off checks other than ``slack``,
+``electrical``, ``clocks``, ``antenna``, ``routing`` and ``lvs`` (``ir``
+stopped on the netlist's names, ``drc`` had not finished), the own checks
+other than the clock report, and rev B on this layout.
