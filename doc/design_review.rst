@@ -198,7 +198,7 @@ findings are below, most severe first.
      - minor
      - The branch count and the longest branch are reported at the tree
        stage, and slew is judged at every corner on the final layout.
-     - runs/012: 14 clk branches and 2 reg_clk branches, largest clock slew 0.487 ns at a branch buffer input on placement estimates. Measured on the final layout: not yet.
+     - runs/012: 14 clk branches and 2 reg_clk branches, largest clock slew 0.487 ns at a branch buffer input on placement estimates. Final layout of runs/018: 24 clock pins over 0.5 ns at ss_100C_1v60 (largest 0.594 ns at a lane 1 middle buffer input), none at tt or ff. Open.
    * - C5
      - At tt the far end of a 1,300 um branch has a 0.27 ns edge at the unit
        gate's clock pin, over the 150 ps rule if that rule covers gates.
@@ -206,7 +206,7 @@ findings are below, most severe first.
      - The rule is judged at register and memory clock pins, where the leaf
        buffers drive 20 sinks over about 150 um (0.09 ns at tt). The gates'
        pins are held to the 0.5 ns slew limit.
-     - Sign-off ``clocks`` on the final layout, not yet run on this tree.
+     - Sign-off ``clocks`` on the final layout of runs/018: every item passes, clock-pin slew at tt_025C_1v80 at most 120.7 ps.
    * - C6
      - A memory's clock pin hung on a leaf that does not hold its wrapper
        registers puts the leaves' skew into the memory's setup and hold.
@@ -220,13 +220,13 @@ findings are below, most severe first.
      - minor
      - Hold is repaired in both modes after the tree, and sign-off times
        shift mode at every corner.
-     - Sign-off ``slack`` in shift mode on the final layout, not yet run on this tree.
+     - Sign-off ``slack`` on the final layout of runs/018: hold in shift mode +0.032 ns at ff_n40C_1v95, +0.107 ns at tt, +0.252 ns at ss.
    * - C8
      - The unit gates' enables are not budgeted, and the frame counter that
        drives them has no place in the floorplan.
      - minor
      - The enables are timed at every gate's GATE pin like any path.
-     - Sign-off ``slack`` on the final layout, not yet run on this tree. The frame controller is placed without a region.
+     - Sign-off ``slack`` on the final layout of runs/018: every setup and hold item passes (worst setup +0.034 ns at ss_100C_1v60). The frame controller is placed without a region.
    * - C9
      - The gates stand after the long branches, so the branch nets of the
        stopped units still toggle in bypass (about 0.33 mW).
