@@ -316,8 +316,8 @@ Netlist names of the ECO's splits
 
 ``signoff run --only drc,lvs,routing,antenna,ir -j 8`` on the GDS of the
 final layout (``make gds``, 14 s) passed ``antenna`` (1 of 1 items, 89 s), ``routing`` (6 of 6, 302 s) and
-``lvs`` (11 of 11, 770 s, the memories as the kit's black boxes); ``drc`` was
-still running when this record was written. It stopped in ``ir``, and
+``lvs`` (11 of 11, 770 s, the memories as the kit's black boxes) and ``drc``
+(3 of 3 items, 1,375 s, density not checked, the memories as black boxes). It stopped in ``ir``, and
 ``scripts/idle_power.sh`` on the final netlist failed to build its
 simulation, on the same fault::
 
@@ -352,5 +352,5 @@ Not run
 
 Idle power, the hand-off views, the sign-off checks other than ``slack``,
 ``electrical``, ``clocks``, ``antenna``, ``routing`` and ``lvs`` (``ir``
-stopped on the netlist's names, ``drc`` had not finished), the own checks
+stopped on the netlist's names), the own checks
 other than the clock report, and rev B on this layout.

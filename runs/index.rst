@@ -327,7 +327,7 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 017_clock_rule_and_eco
    * - Route and ECO stages of the committed flow, main build
      - 46efdec RTL, flow of 4d88bf2
-     - final layout and GDS (route stage clean, ECO clean after four antenna rounds); sign-off slack, clocks, antenna, routing and lvs pass, electrical fails, ir stops on the netlist
+     - final layout and GDS (route stage clean, ECO clean after four antenna rounds); sign-off slack, clocks, antenna, routing, lvs and drc pass, electrical fails, ir stops on the netlist
      - +0.034 (final, extracted); -0.393 before the ECO
      - 0.000
      - +0.032 (ff, final, extracted); -0.075 before the ECO
