@@ -239,7 +239,31 @@ proc buffer_electrical_violators {drivers} {
 set eco_setup_margin 0.05
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
 
+# A signature of each net's guides, to find the nets that the incremental
+# global route gives new guides
+proc guide_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set total 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr total [expr {[$box xMin] + 3 * [$box yMin] + 7 * [$box xMax] + 11 * [$box yMax] \
+        + 13 * [[$guide getLayer] getRoutingLevel]}]
+    }
+    dict set signatures [$net getName] [list [llength [$net getGuides]] $total]
+  }
+  return $signatures
+}
+
+# The global router starts from the route stage's guides, with the capacity
+# that the global route stage gave it, and notes every net whose pins change
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 remove_fillers
+set guides_before [guide_signatures]
+global_route -start_incremental
+
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
 estimate_parasitics -placement
@@ -286,45 +310,68 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Route every net again, globally and then in detail
-# With only the nets on changed cells rerouted, the incremental global route
-# gave 993 nets new guides while 694 of them kept their old wires, took the
-# trunk rule off three clock nets, and the detailed router began from 26,258
-# violations and was still at 8,139 after its seventh iteration (runs/017).
-# From a fresh global route the first detailed route of the same layout
-# converged in 49 minutes.
-set changed_nets {}
+# Route again only the nets whose pins changed or moved
+# Every other net keeps its wire and its guides, the wires that the repair
+# above was timed on. Routing every net again from a fresh global route
+# (runs/018) detoured nets that the repair had timed on their extracted
+# wires: 429 pins over the slew limit at the slow corner afterwards, where
+# the repair's timer had seen none, one repair buffer's input net with
+# 0.54 pF for a 400 um distance. From a database read in a fresh session the
+# incremental global route starts from an empty grid and reroutes only the
+# nets whose cells moved or were connected anew: on the route stage's
+# database of runs/018, 5 buffers put in and 20 cells resized in place gave
+# 10 rerouted nets, those of the buffers, and new guides on no other net
+# (runs/019). A resized cell that keeps its place keeps its nets' guides, and
+# its nets are routed again in detail within them. The changed nets take the
+# direct routes that the repair's estimates assumed; -allow_congestion and no
+# congestion rounds keep the router from ripping up other nets or taking the
+# trunk rule off clock nets (GRT-0273), and the detailed router takes up the
+# local overflow.
+set changed_nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
+dict for {name net} $changed_nets {
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "eco: [dict size $changed_nets] nets on changed cells, $rerouted nets routed again"
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations $route_final_congestion_iterations \
-  -congestion_report_file $build_dir/5_3_eco_congestion.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+  -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 
-# Repair antennas on the new guides before the detailed route, as the global
-# route stage does
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# A net that got new guides without a change of its own loses its wire too,
+# since a kept wire outside its guides is a violation to the detailed router
+set guides_after [guide_signatures]
+set new_guides 0
+set also_rerouted {}
+dict for {name signature} $guides_after {
+  if {[dict exists $guides_before $name] && [dict get $guides_before $name] eq $signature} {
+    continue
+  }
+  incr new_guides
+  if {[dict exists $changed_nets $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    lappend also_rerouted $name
+  }
+}
+puts "eco: [dict size $changed_nets] nets on changed cells routed again, $new_guides nets with new guides, [llength $also_rerouted] more nets routed again for their new guides"
+foreach name [lrange $also_rerouted 0 19] {
+  puts "eco: $name routed again for its new guides"
+}
 check_placement -verbose
 
-# Route in detail, up to the router's own limit as in the route stage
-# At 30 iterations the trial on the rule build stopped at 4 shorts (runs/017).
+# Route in detail, up to the router's own limit
 set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
