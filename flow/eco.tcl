@@ -172,8 +172,9 @@ proc upsize_electrical_violators {max_passes} {
   foreach name $at_largest {
     puts "eco: $name is at its largest size and its net is still over a limit"
   }
-  global eco_at_largest
+  global eco_at_largest eco_unfixable
   set eco_at_largest $at_largest
+  set eco_unfixable $unfixable
   dict for {pin why} $unfixable {
     puts "eco: $pin over a limit, not sized ($why)"
   }
@@ -234,6 +235,56 @@ proc buffer_electrical_violators {drivers} {
   puts "eco: $added nets split by buffers"
 }
 
+# Put a buffer at each memory output whose net is over a limit, taking every
+# load, so that the memory drives only the short net to it
+# A memory output can not be sized. On the route stage's wires of runs/018
+# lane 1's dout1[29] drove 80 fF against its limit of 27.56 fF: its first
+# load, a repair buffer of the global route stage, stood 80 um from the pin
+# behind the held memory registers, and its route ran further round them.
+proc buffer_macro_outputs {pins} {
+  global eco_buffer_cell
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  dict for {pin_name why} $pins {
+    if {$why ne "no cell driver"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal] && [[$net_iterm getInst] isBlock]} {
+        dict set nets [$net getName] [list $net $net_iterm]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $nets {
+    lassign $entry net driver
+    set loads {}
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isInputSignal]} {
+        lappend loads [get_pins [plain_name [[$net_iterm getInst] getName]]/[[$net_iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_pin -net_name eco_pin_net
+    incr added
+    puts [format "eco: memory output %s/%s buffered at its pin (%.0f %.0f) for %d loads" \
+      [plain_name [[$driver getInst] getName]] [[$driver getMTerm] getName] $x $y [llength $loads]]
+  }
+  puts "eco: $added memory outputs buffered at their pins"
+}
+
 # Setup margin of the sizing, for the change in wires when the resized cells'
 # nets are routed again
 set eco_setup_margin 0.05
@@ -266,6 +317,7 @@ global_route -start_incremental
 
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
+buffer_macro_outputs $eco_unfixable
 estimate_parasitics -placement
 foreach corner {slow fast typ} {
   read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
@@ -376,17 +428,30 @@ set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
 
-# Antennas on the routed nets, then fill
+# Keep the routed database, for reading where a later step fails
+write_db $build_dir/5_3_eco_routed.odb
+
+# Antennas on the routed nets and route violations left, then fill
 # Repair here with no margin. With the guides' 50% the repair treated 402
 # nets where the checker found 93, routed all of them again globally, took
 # the trunk rule off two clock nets, and each round became a route of 34 to
-# 85 minutes (runs/018).
+# 85 minutes (runs/018). The repair routes its nets again globally with
+# -allow_congestion, as the route above: without it the router stopped with
+# GRT-0232 on the overflow that the changed nets alone leave at the memories'
+# pins (runs/019). A route that ends at its limit with violations left is
+# run again, since each call starts the router's schedule anew: the first
+# route here ended its 64 iterations with 6 (runs/019).
 set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {![check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]} {
+  set antenna_nets [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
+  set violations [route_violations $build_dir/5_3_eco_drc.rpt]
+  puts "eco: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
+  if {$antenna_nets == 0 && $violations == 0} {
     break
   }
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
+  }
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
     -droute_end_iter $first_route_end_iteration -verbose 1
 }
