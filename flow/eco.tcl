@@ -374,11 +374,15 @@ puts "eco: [llength $changed] new or resized cells"
 # database of runs/018, 5 buffers put in and 20 cells resized in place gave
 # 10 rerouted nets, those of the buffers, and new guides on no other net
 # (runs/019). A resized cell that keeps its place keeps its nets' guides, and
-# its nets are routed again in detail within them. The changed nets take the
-# direct routes that the repair's estimates assumed; -allow_congestion and no
-# congestion rounds keep the router from ripping up other nets or taking the
-# trunk rule off clock nets (GRT-0273), and the detailed router takes up the
-# local overflow.
+# its nets are routed again in detail within them. -allow_congestion keeps
+# the router from ripping up other nets for congestion. The grid holds none
+# of the other nets (a demand of 113 for the whole die in the probe), so the
+# congestion that it reports (GRT-0115) lies where changed nets cross the
+# memories, and the congestion rounds are there to take them round: with no
+# rounds the first run here ended its detailed route's 64 iterations with 6
+# shorts, all of one split net running on met1 inside lane 1's memory
+# (runs/019). No clock net is changed here, so the rounds take no trunk
+# rule off (GRT-0273).
 set changed_nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -394,7 +398,7 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -verbose \
   -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 
 # A net that got new guides without a change of its own loses its wire too,
