@@ -23,7 +23,7 @@ $(REVB_SDC): constraints/func.sdc eco/func_sdc.patch
 
 $(REVB_STAMPS)/eco: $(STAMPS)/final $(REVB_SDC) FORCE
 	@$(STAGE) revb_eco $@ $(REVB)/logs/6_1_revb_eco.log \
-	  -i eco/revb.tcl -i eco/changes.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) \
+	  -i eco/revb.tcl -i eco/changes.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) \
 	  -i $(REVB_SDC) -i $(STAMPS)/final \
 	  -o $(REVB)/5_revb.odb -o $(REVB)/5_revb_changes.rpt \
 	  -- env $(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb.tcl

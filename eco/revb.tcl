@@ -5,6 +5,7 @@ source flow/settings_route.tcl
 source flow/names.tcl
 source flow/checks.tcl
 source eco/changes.tcl
+source flow/route_checks.tcl
 
 set build_dir $::env(BUILD_DIR)
 set start_dir $::env(START_DIR)
@@ -368,23 +369,44 @@ dict for {name net} $nets {
   }
 }
 puts "revb: [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $build_dir/5_revb_congestion.rpt
+# As in rev A's ECO: the router's grid holds none of the kept nets, so
+# -allow_congestion keeps it from ripping them up, and its congestion rounds
+# take the moved nets round the memories (runs/019)
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build_dir/5_revb_congestion.rpt
+set revb_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_revb_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+  -droute_end_iter $revb_route_end_iteration -verbose 1
 
-# Repair antennas on the rerouted nets, then fill
+# Repair antennas on the routed nets with no margin, and route again while
+# antennas or route violations are left, then fill (as rev A's ECO, runs/019)
+set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {![check_antennas -report_file $build_dir/5_revb_antennas.rpt]} {
+  set antenna_nets [check_antennas -report_file $build_dir/5_revb_antennas.rpt]
+  set violations [route_violations $build_dir/5_revb_drc.rpt]
+  puts "revb: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
+  if {$antenna_nets == 0 && $violations == 0} {
     break
   }
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
+  }
   detailed_route -output_drc $build_dir/5_revb_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
+    -droute_end_iter $revb_route_end_iteration -verbose 1
 }
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies $power_net $ground_net
 report_changes revb $before [instance_table $block] $build_dir/5_revb_changes.rpt
+
+# Stop on route or antenna violations left, after writing the database
+set violations [route_violations $build_dir/5_revb_drc.rpt]
+set antenna_left [check_antennas -report_file $build_dir/5_revb_antennas.rpt]
+if {$violations > 0 || $antenna_left > 0} {
+  write_db $build_dir/5_revb_failed.odb
+  utl::error FLW 91 "Rev B's route left $violations route violations and $antenna_left nets over the antenna rule"
+}
+puts "revb: no route or antenna violations left"
 
 write_db $build_dir/5_revb.odb
