@@ -432,46 +432,6 @@ set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
 
-# Keep the routed database, for reading where a later step fails
+# The routed database, which flow/eco_antennas.tcl takes in a stage of its
+# own, so that a fault in the antenna rounds does not cost this route again
 write_db $build_dir/5_3_eco_routed.odb
-
-# Antennas on the routed nets and route violations left, then fill
-# Repair here with no margin. With the guides' 50% the repair treated 402
-# nets where the checker found 93, routed all of them again globally, took
-# the trunk rule off two clock nets, and each round became a route of 34 to
-# 85 minutes (runs/018). The repair routes its nets again globally with
-# -allow_congestion, as the route above: without it the router stopped with
-# GRT-0232 on the overflow that the changed nets alone leave at the memories'
-# pins (runs/019). A route that ends at its limit with violations left is
-# run again, since each call starts the router's schedule anew: the first
-# route here ended its 64 iterations with 6 (runs/019).
-set routed_antenna_margin 0
-for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  set antenna_nets [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
-  set violations [route_violations $build_dir/5_3_eco_drc.rpt]
-  puts "eco: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
-  if {$antenna_nets == 0 && $violations == 0} {
-    break
-  }
-  if {$antenna_nets > 0} {
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
-  }
-  detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-    -droute_end_iter $first_route_end_iteration -verbose 1
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supplies $power_net $ground_net
-
-# Stop on route violations or antenna violations left, after writing the
-# database so that they can be read
-set violations [route_violations $build_dir/5_3_eco_drc.rpt]
-set antenna_left [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
-if {$violations > 0 || $antenna_left > 0} {
-  write_db $build_dir/5_3_eco_failed.odb
-  utl::error FLW 27 "ECO route left $violations route violations and $antenna_left nets over the antenna rule"
-}
-puts "eco: no route or antenna violations left"
-
-write_db $build_dir/5_3_eco.odb
