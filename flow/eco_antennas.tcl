@@ -10,21 +10,25 @@ set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
 set_thread_count $::env(NUM_THREADS)
 read_db $build_dir/5_3_eco_routed.odb
+# The detailed router takes its clock nets from the constraints: with none
+# read, it found pins of 90 clock nets and one other outside their guides
+# ("pin not visited") and ended with DRT-0206 on 91 broken nets; with them,
+# on the same database, it found none (runs/019)
+source flow/timing.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # The diodes go in here without the global router
 # repair_antennas on a routed database loads every net's wires into the
-# global router and writes every net's guides again from them: in the ECO's
-# session its reroute stopped with GRT-0232 on that load, and in a session of
-# its own, with -allow_congestion, the guides that it wrote missed pins of 91
-# nets, 90 of them clock nets ("pin not visited"), and the detailed route
-# ended with DRT-0206 on 91 broken nets (runs/019). Here each pin over the rule gets
-# one diode beside its cell, its net keeps its guides (with the diode's gcell
-# added where they miss it), and only those nets are routed again in detail.
-# The pins over the rule break the side-area ratio on met3 (up to about 800
-# against 400), and a diode lifts that limit above 2,600.
+# global router: in the ECO's session its reroute stopped with GRT-0232 on
+# that load (runs/019). Here each pin over the rule gets one diode beside its
+# cell, its net keeps its guides (with the diode's gcell added where they
+# miss it), and only those nets are routed again in detail. The pins over
+# the rule break the side-area ratio on met3 (up to about 800 against 400),
+# and a diode lifts that limit above 2,600.
 
 # Pins over the antenna rule in a check_antennas report, as a dict of net
 # names to lists of instance and pin names
