@@ -38,7 +38,6 @@ ROUTE_CHECKS := flow/route_checks.tcl
 # The final stage takes the ECO's database, or the routed one with FINAL_FROM=route
 FINAL_FROM ?= eco
 FINAL_INPUT := $(if $(filter eco,$(FINAL_FROM)),5_3_eco.odb,5_route.odb)
-FINAL_STAGE := $(if $(filter eco,$(FINAL_FROM)),eco_antennas,route)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
@@ -66,7 +65,7 @@ help:
 	@echo "  make cts              timing repair on the built trees, $(B)/4_cts.odb"
 	@echo "  make grt              global routing, repair and antennas, $(B)/5_1_grt.odb"
 	@echo "  make route            detailed routing for the ECO's extraction, $(B)/5_route.odb"
-	@echo "  make eco              repair on the extracted route, changed nets routed again ($(B)/5_3_eco_routed.odb), then antennas and fill, $(B)/5_3_eco.odb"
+	@echo "  make eco              timing repair, every net routed again, antennas and fill, $(B)/5_3_eco.odb"
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"
@@ -104,7 +103,7 @@ cts_tree: $(STAMPS)/cts_tree
 cts: $(STAMPS)/cts
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
-eco: $(STAMPS)/eco_antennas
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 gds: $(STAMPS)/gds
 
@@ -184,20 +183,13 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAGE) eco $@ $(B)/logs/5_3_eco.log \
 	  -i flow/eco.tcl -i flow/eco_extract.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/route \
-	  -o $(B)/5_3_eco_routed.odb -o $(B)/5_3_eco_drc.rpt \
+	  -o $(B)/5_3_eco.odb \
 	  -- sh -c '$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_extract.tcl && \
 	  $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl'
 
-# Antenna rounds and fill on the ECO's route, in a stage of its own
-$(STAMPS)/eco_antennas: $(STAMPS)/eco FORCE
-	@$(STAGE) eco_antennas $@ $(B)/logs/5_4_eco_antennas.log \
-	  -i flow/eco_antennas.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/eco \
-	  -o $(B)/5_3_eco.odb \
-	  -- env $(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antennas.tcl
-
-$(STAMPS)/final: $(STAMPS)/$(FINAL_STAGE) FORCE
+$(STAMPS)/final: $(STAMPS)/$(FINAL_FROM) FORCE
 	@$(STAGE) final $@ $(B)/logs/6_final.log \
-	  -i flow/final.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/$(FINAL_STAGE) \
+	  -i flow/final.tcl $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(STAMPS)/$(FINAL_FROM) \
 	  -o $(B)/6_final.odb -o $(B)/6_final.def -o $(B)/6_final.v \
 	  -o $(B)/6_final_slow.spef -o $(B)/6_final_fast.spef -o $(B)/6_final_typ.spef \
 	  -- env $(FLOW_ENV) FINAL_INPUT=$(FINAL_INPUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl

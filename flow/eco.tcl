@@ -172,9 +172,8 @@ proc upsize_electrical_violators {max_passes} {
   foreach name $at_largest {
     puts "eco: $name is at its largest size and its net is still over a limit"
   }
-  global eco_at_largest eco_unfixable
+  global eco_at_largest
   set eco_at_largest $at_largest
-  set eco_unfixable $unfixable
   dict for {pin why} $unfixable {
     puts "eco: $pin over a limit, not sized ($why)"
   }
@@ -235,89 +234,14 @@ proc buffer_electrical_violators {drivers} {
   puts "eco: $added nets split by buffers"
 }
 
-# Put a buffer at each memory output whose net is over a limit, taking every
-# load, so that the memory drives only the short net to it
-# A memory output can not be sized. On the route stage's wires of runs/018
-# lane 1's dout1[29] drove 80 fF against its limit of 27.56 fF: its first
-# load, a repair buffer of the global route stage, stood 80 um from the pin
-# behind the held memory registers, and its route ran further round them.
-proc buffer_macro_outputs {pins} {
-  global eco_buffer_cell
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set nets [dict create]
-  dict for {pin_name why} $pins {
-    if {$why ne "no cell driver"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach net_iterm [$net getITerms] {
-      if {[$net_iterm isOutputSignal] && [[$net_iterm getInst] isBlock]} {
-        dict set nets [$net getName] [list $net $net_iterm]
-      }
-    }
-  }
-  set added 0
-  dict for {name entry} $nets {
-    lassign $entry net driver
-    set loads {}
-    foreach net_iterm [$net getITerms] {
-      if {[$net_iterm isInputSignal]} {
-        lappend loads [get_pins [plain_name [[$net_iterm getInst] getName]]/[[$net_iterm getMTerm] getName]]
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-    insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
-      -location [list $x $y] -buffer_name eco_pin -net_name eco_pin_net
-    incr added
-    puts [format "eco: memory output %s/%s buffered at its pin (%.0f %.0f) for %d loads" \
-      [plain_name [[$driver getInst] getName]] [[$driver getMTerm] getName] $x $y [llength $loads]]
-  }
-  puts "eco: $added memory outputs buffered at their pins"
-}
-
 # Setup margin of the sizing, for the change in wires when the resized cells'
 # nets are routed again
 set eco_setup_margin 0.05
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
 
-# A signature of each net's guides, to find the nets that the incremental
-# global route gives new guides
-proc guide_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set total 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      incr total [expr {[$box xMin] + 3 * [$box yMin] + 7 * [$box xMax] + 11 * [$box yMax] \
-        + 13 * [[$guide getLayer] getRoutingLevel]}]
-    }
-    dict set signatures [$net getName] [list [llength [$net getGuides]] $total]
-  }
-  return $signatures
-}
-
-# The global router starts from the route stage's guides, with the capacity
-# that the global route stage gave it, and notes every net whose pins change
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 remove_fillers
-set guides_before [guide_signatures]
-global_route -start_incremental
-
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
-buffer_macro_outputs $eco_unfixable
 estimate_parasitics -placement
 foreach corner {slow fast typ} {
   read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
@@ -362,76 +286,76 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Route again only the nets whose pins changed or moved
-# Every other net keeps its wire and its guides, the wires that the repair
-# above was timed on. Routing every net again from a fresh global route
-# (runs/018) detoured nets that the repair had timed on their extracted
-# wires: 429 pins over the slew limit at the slow corner afterwards, where
-# the repair's timer had seen none, one repair buffer's input net with
-# 0.54 pF for a 400 um distance. From a database read in a fresh session the
-# incremental global route starts from an empty grid and reroutes only the
-# nets whose cells moved or were connected anew: on the route stage's
-# database of runs/018, 5 buffers put in and 20 cells resized in place gave
-# 10 rerouted nets, those of the buffers, and new guides on no other net
-# (runs/019). A resized cell that keeps its place keeps its nets' guides, and
-# its nets are routed again in detail within them. -allow_congestion keeps
-# the router from ripping up other nets for congestion. The grid holds none
-# of the other nets (a demand of 113 for the whole die in the probe), so the
-# congestion that it reports (GRT-0115) lies where changed nets cross the
-# memories, and the congestion rounds are there to take them round: with no
-# rounds the first run here ended its detailed route's 64 iterations with 6
-# shorts, all of one split net running on met1 inside lane 1's memory
-# (runs/019). No clock net is changed here, so the rounds take no trunk
-# rule off (GRT-0273).
-set changed_nets [dict create]
+# Route every net again, globally and then in detail
+# With only the nets on changed cells rerouted, the incremental global route
+# gave 993 nets new guides while 694 of them kept their old wires, took the
+# trunk rule off three clock nets, and the detailed router began from 26,258
+# violations and was still at 8,139 after its seventh iteration (runs/017).
+# From a fresh global route the first detailed route of the same layout
+# converged in 49 minutes.
+set changed_nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+      dict set changed_nets [$net getName] 1
     }
   }
 }
-dict for {name net} $changed_nets {
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -verbose \
-  -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+puts "eco: [dict size $changed_nets] nets on changed cells, $rerouted nets routed again"
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_final_congestion_iterations \
+  -congestion_report_file $build_dir/5_3_eco_congestion.rpt -verbose
 
-# A net that got new guides without a change of its own loses its wire too,
-# since a kept wire outside its guides is a violation to the detailed router
-set guides_after [guide_signatures]
-set new_guides 0
-set also_rerouted {}
-dict for {name signature} $guides_after {
-  if {[dict exists $guides_before $name] && [dict get $guides_before $name] eq $signature} {
-    continue
-  }
-  incr new_guides
-  if {[dict exists $changed_nets $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    lappend also_rerouted $name
-  }
-}
-puts "eco: [dict size $changed_nets] nets on changed cells routed again, $new_guides nets with new guides, [llength $also_rerouted] more nets routed again for their new guides"
-foreach name [lrange $also_rerouted 0 19] {
-  puts "eco: $name routed again for its new guides"
-}
+# Repair antennas on the new guides before the detailed route, as the global
+# route stage does
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
-# Route in detail, up to the router's own limit
+# Route in detail, up to the router's own limit as in the route stage
+# At 30 iterations the trial on the rule build stopped at 4 shorts (runs/017).
 set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
 
-# The routed database, which flow/eco_antennas.tcl takes in a stage of its
-# own, so that a fault in the antenna rounds does not cost this route again
-write_db $build_dir/5_3_eco_routed.odb
+# Antennas on the routed nets, then fill
+# Repair here with no margin. With the guides' 50% the repair treated 402
+# nets where the checker found 93, routed all of them again globally, took
+# the trunk rule off two clock nets, and each round became a route of 34 to
+# 85 minutes (runs/018).
+set routed_antenna_margin 0
+for {set round 1} {$round <= $antenna_iterations} {incr round} {
+  if {![check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]} {
+    break
+  }
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin
+  detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
+    -droute_end_iter $first_route_end_iteration -verbose 1
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies $power_net $ground_net
+
+# Stop on route violations or antenna violations left, after writing the
+# database so that they can be read
+set violations [route_violations $build_dir/5_3_eco_drc.rpt]
+set antenna_left [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
+if {$violations > 0 || $antenna_left > 0} {
+  write_db $build_dir/5_3_eco_failed.odb
+  utl::error FLW 27 "ECO route left $violations route violations and $antenna_left nets over the antenna rule"
+}
+puts "eco: no route or antenna violations left"
+
+write_db $build_dir/5_3_eco.odb
