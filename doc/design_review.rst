@@ -168,7 +168,7 @@ findings are below, most severe first.
      - A clkbuf_4 stands in for the gate ahead of each free cluster, so that
        free and gated sinks pass the same cells. The stop rule is stated with
        the derate, as the clock report measures it.
-     - The tree trials of runs/012: free and gated sinks of the flow's tree pass the same six cells, and the clock report measures skew with the derate over both clocks (0.669 ns at the tree stage of the current flow). Measured on a routed layout: not yet.
+     - The tree trials of runs/012: free and gated sinks of the flow's tree pass the same six cells, and the clock report measures skew with the derate over both clocks (0.669 ns at the tree stage of the current flow). On the extracted final layout of runs/018 the clock report reads 0.753 ns of skew over both clocks at ss_100C_1v60, over the 0.7 ns limit (clock_tree pending row). Open.
    * - C2
      - With the derate the budget leaves 0.43 ns, not 0.58 ns, for
        extraction. A unit spread along the channel (the reference former's
@@ -178,7 +178,7 @@ findings are below, most severe first.
      - The placement regions hold the reference former in a block of 590 by
        376 um and each lane in a strip beside its memory. The plan states the
        derated margin.
-     - The tree stage of runs/012 reads 3.234 ns with the derate on placement estimates, against 3.5 ns. Measured on extracted wires: not yet.
+     - The tree stage of runs/012 reads 3.234 ns with the derate on placement estimates, against 3.5 ns. On the extracted final layout of runs/018: 3.500 ns at ss_100C_1v60, over the limit by less than 1 ps, the latest stage the lane 1 driver round its memory (clock_tree pending row). Open.
    * - C3
      - The delay cells that bring ``reg_clk`` to ``clk`` stand on every
        ``reg_clk`` path, and delay cells track the corners worse than
@@ -190,7 +190,7 @@ findings are below, most severe first.
        is added only where it fits the gap, so the latest ``reg_clk`` sink stays
        at or before the latest ``clk`` sink and the path that sets the
        insertion has none.
-     - runs/012: reg_clk has its own hub and branches, and its branches are delayed to clk's latest branch with no delay cell at its root (latest reg_clk sink 3.133 ns against clk's 3.234 ns). Its delay cells are on its own latest path, not on the path that sets the insertion. The corner tracking at tt and ff is still to be measured on the routed layout. Open.
+     - runs/012: reg_clk has its own hub and branches, and its branches are delayed to clk's latest branch with no delay cell at its root (latest reg_clk sink 3.133 ns against clk's 3.234 ns). Final layout of runs/018 (``make clock-report``, runs/019): the latest reg_clk sink is 0.538 ns before clk's latest at ss_100C_1v60 (2.962 against 3.500 ns), 0.280 ns at tt_025C_1v80 (1.649 against 1.929 ns) and 0.175 ns at ff_n40C_1v95 (1.100 against 1.275 ns), so reg_clk comes no earlier, relative to clk, at tt and ff than at ss; launch minus capture on the 688 clk to reg_clk paths is 0.092 to 0.177 ns at ss, 0.029 to 0.106 ns at tt and 0.015 to 0.072 ns at ff, and sign-off ``slack`` passes setup and hold at every corner. Closed.
    * - C4
      - The slew margin at the slow corner is 0.09 ns at the root and at the far
        end of a 1,300 um branch. A branch of 1,700 um, or 20 branches at the
@@ -213,7 +213,7 @@ findings are below, most severe first.
      - minor
      - The wrapper registers are placed at the memory pins and held there, so
        the nearest leaf of the memory's own unit is theirs.
-     - runs/012: the memories' clock pins hang on leaves of their own unit; three pins more than 150 um from any leaf have their own buffers. The macro-pin hold check on the final layout is still to come.
+     - runs/012: the memories' clock pins hang on leaves of their own unit; three pins more than 150 um from any leaf have their own buffers. Final layout of runs/018 with its split nets renamed, full sign-off run (runs/019): ``macros`` passes 11 of 11 items and ``slack`` 36 of 36, setup and hold at the memory pins among them. Closed.
    * - C7
      - Chains ordered by location cross between early and late leaves, about
        380 times, and can miss hold in shift mode at the fast corner.
@@ -233,7 +233,7 @@ findings are below, most severe first.
      - minor
      - Kept: the gates sit among their registers so that the gated nets stay
        short. The idle power is measured on the new tree.
-     - The idle power run on the final netlist, not yet run on this tree.
+     - The idle power run on the final netlist of the runs/018 layout with its split nets renamed (runs/019): 11.10 mW in bypass against 94.44 mW at full load at tt_025C_1v80, 11.8% against 15%, on the current tree with its gates after the branches. Closed.
    * - C10
      - The register block's chain may exceed 800 flops.
      - minor

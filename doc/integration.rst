@@ -10,12 +10,16 @@ has the TX stream pins on the north edge. Rev B moves the 33 TX stream pins
 made by a script on rev A's routed database that keeps every other pin, the
 SRAMs and the clock tree where they are.
 
-**Neither revision is signed off.** The only full sign-off run is that of
-rev A in the clean-checkout run (runs/011), whose clock tree has since been
-replaced. The flow's current tree (runs/012) has not been routed, so no
-extracted figure of it exists. Rev B has been built only on rev A's layout of
-the runs/011 flow (runs/014). Each figure below names the run that made it,
-and you must take the final figures from the closing run of each revision.
+**Neither revision is signed off.** The best rev A layout of the current
+flow is the final layout of runs/018, whose full sign-off run (runs/019, on
+the layout with its ECO split nets renamed) fails on signal slew and on the
+distance of some cells to a tap, and whose clock misses its insertion and
+skew limits at the slow corner. The committed flow's ECO has changed since
+that layout was made and has not been run. Rev B's script has been tried on
+the runs/018 layout but not finished or signed off there (runs/019); its
+last sign-off run is on rev A's layout of the runs/011 flow (runs/014). Each
+figure below names the run that made it, and you must take the final figures
+from the closing run of each revision.
 
 Outline and layers
 ------------------
@@ -206,46 +210,44 @@ The specification limits the insertion delay from a clock port to any sink to
 late derate. The clock report counts from the edge at the port and includes
 the delay of the SDC's buf_4 port driver.
 
-The clock tree of the current flow is not yet routed. The only extracted
-figures are those of runs/011, on the final layout of its flow. That tree
-has since been replaced by the distribution that the flow now builds with
-its own script (runs/012). Rev B keeps rev A's tree unchanged, so the tree that
-closes rev A is also rev B's.
+The figures below are of the final layout of runs/018 (route and ECO stages
+of ``4d88bf2``), measured by ``make clock-report`` on its extraction
+(runs/018, and again in runs/019 on the same layout with its split nets
+renamed). That layout is the best of the current flow, but it is not signed
+off and not what the committed flow builds now (its ECO has since changed),
+so these are the figures of a candidate, not of the block you will receive.
+Rev B keeps rev A's tree unchanged, so the tree that closes rev A is also
+rev B's.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion
-     - Skew
-     - Parasitics
-     - Run
+     - Insertion, ``clk``
+     - Insertion, ``reg_clk``
+     - Skew, both clocks
+     - Clock pins over 0.5 ns of slew
    * - ss_100C_1v60
-     - 5.603 ns, **over 3.5 ns**
-     - 1.788 ns, **over 0.7 ns**
-     - extracted
-     - runs/011
+     - 3.500 ns, **over 3.5 ns by less than 1 ps**
+     - 2.962 ns
+     - 0.753 ns, **over 0.7 ns**
+     - 24 (largest 0.594 ns)
    * - tt_025C_1v80
-     - 3.198 ns
-     - 1.059 ns
-     - extracted
-     - runs/011
+     - 1.929 ns
+     - 1.649 ns
+     - 0.423 ns
+     - 0 (largest 0.374 ns)
    * - ff_n40C_1v95
-     - 2.059 ns
-     - 0.662 ns
-     - extracted
-     - runs/011
-   * - ss_100C_1v60, current flow
-     - 3.234 ns (``clk``), 3.133 ns (``reg_clk``)
-     - 0.669 ns (``clk``), 0.283 ns (``reg_clk``)
-     - placement estimates at the tree stage
-     - runs/012
+     - 1.275 ns
+     - 1.100 ns
+     - 0.274 ns
+     - 0 (largest 0.270 ns)
 
-The runs/011 tree also had 54 clock pins over the 0.5 ns slew limit at the
-slow corner. The runs/012 figures are estimates before routing and will
-change with the routed wire. Typical and fast figures of the current tree
-have not been measured. Use the figures of the closing run for your clock
-balancing, and nothing from this table.
+The tree has 6 to 8 stages from a clock port to a sink. The sign-off
+``clocks`` check passes on this layout: clock-pin edges at most 120.7 ps at
+tt_025C_1v80 and the port registers of ``clk`` within 0.353 ns of the mean
+arrival at ss_100C_1v60 (runs/018). Use the figures of the closing run for
+your clock balancing.
 
 Port timing
 -----------
@@ -359,29 +361,29 @@ databases of runs/014 and are the same in both revisions.
      - 33.80 and 1557.00
      - 54.4 um
 
-The static IR drop of runs/011 was 1.10 mV (0.06%) on VPWR and 0.99 mV
-(0.05%) on VGND at tt_025C_1v80, against the specification's 3% of each rail.
+The static IR drop of the runs/018 layout was 1.10 mV (0.06%) on VPWR and
+0.99 mV (0.05%) on VGND at tt_025C_1v80 (sign-off ``ir``, runs/019; the same
+figures as runs/011), against the specification's 3% of each rail.
 That analysis fed each net at every met5 strap, as if the chip grid held
 every strap at the supply voltage. The drop of your own grid comes on top.
 The specification gave the whole 3% to this level, so no share was kept for
 the chip grid, and your budget must cover the sum of your grid's drop and the
 block's. The analysis is static and leaves out dynamic drop and current
-density in the straps. Neither has been measured, nor has the drop of the
-current flow's layout.
+density in the straps. Neither has been measured.
 
 Power and estimates
 -------------------
 
-The sign-off power check of runs/011 gave 119.7 mW at tt_025C_1v80 on the
-sustained workload at the 12.207 ns clock, and the IR analysis ran at that
-power. Sign-off adds the specification's assumed 5 mW for each SRAM
-(30 mW for the six) in both checks. The real SRAM power has not been
-measured.
+The sign-off power check of the runs/018 layout gave 116.94 mW at
+tt_025C_1v80 on the sustained workload at the 12.207 ns clock (runs/019;
+119.7 mW on the runs/011 flow), and the IR analysis ran at that power.
+Sign-off adds the specification's assumed 5 mW for each SRAM (30 mW for the
+six) in both checks. The real SRAM power has not been measured.
 
-In bypass the standard cells drew 10.82 mW against 98.28 mW at full load
-(11.0%, limit 15%) at tt_025C_1v80 on the typical SPEF (``make idle-power``,
-runs/011). The SRAMs are left out of that ratio. The idle power of rev B and
-of the current flow's tree has not been measured.
+In bypass the standard cells of the runs/018 layout drew 11.10 mW against
+94.44 mW at full load (11.8%, limit 15%) at tt_025C_1v80 on the typical SPEF,
+with the command of ``make idle-power`` (runs/019). The SRAMs are left out of
+that ratio. The idle power of rev B has not been measured.
 
 The SRAMs have typical views only (TT_1p8V_25C). The block is timed at every
 corner with those views, and the SDC derates their cell delays by 10% in each
@@ -425,8 +427,7 @@ views.
        ``ebla_xmc_slow``
    * - Timing, typical
      - ``ebla_xmc_typ.lib``
-     - ``write_timing_model`` at tt_025C_1v80 with the typical SPEF, rev A
-       only (see below)
+     - ``write_timing_model`` at tt_025C_1v80 with the typical SPEF
    * - Timing, fast
      - ``ebla_xmc_fast.lib``
      - ``write_timing_model`` at ff_n40C_1v95 with the fast SPEF
@@ -453,8 +454,8 @@ Note these points when you read the SDC in your own timing:
 - It still holds the buf_4 driver and 20 fF load with which the block was
   timed. Replace them with your own drivers and loads.
 
-``make revb-handoff`` runs only the slow and fast sessions, so rev B has no
-typical Liberty view, while its three SPEF files are copied as for rev A.
+``make revb-handoff`` runs the same three sessions on rev B's final database
+and then puts rev B's functional SDC in place of rev A's copy.
 
 The views of runs/011 were written by the hand-off script of that time, which
 had no typical session. No run since has written views. ``make handoff`` in
@@ -501,16 +502,18 @@ layout of the runs/011 flow.
 Open
 ----
 
-- No layout of the current flow has been routed. Clock insertion and skew,
-  slew, timing at every corner, IR drop and idle power of the block that you
-  will receive are not yet known, and the runs/011 figures above stand only
-  until the closing run replaces them.
-- The clock tree of runs/011 missed the specification's insertion and skew
-  limits at the slow corner, and the current tree at the tree stage
-  (runs/012) is above the figures at which detailed routing was to start.
-- Rev B's sign-off had not completed when runs/014 was written, so its
-  equivalence to the RTL, DRC, LVS, own checks, idle power and views are not
-  known. Rev B has been built only from the runs/011 flow.
+- The block you will receive is not yet built. The best rev A layout of the
+  current flow (runs/018) fails sign-off on signal slew (484 pins over the
+  0.5 ns limit at ss_100C_1v60, five lane 1 memory outputs over their
+  capacitance limit) and on the distance of 100 cells to a tap, and the
+  committed flow's ECO has changed since it was made (runs/019).
+- Its clock tree misses the specification's insertion (3.500 ns, by less than
+  1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
+  the slew limit there.
+- Rev B has been tried on the runs/018 layout up to its routed database (341
+  instances added or moved, no route or antenna violation; runs/019), but its
+  final stage, sign-off, own checks, idle power and views were not run there.
+  Its last sign-off run is on the runs/011 flow (runs/014).
 - SRAM timing at the slow and fast corners and SRAM power are estimates.
 - The IR drop leaves out the chip grid, dynamic drop and current density.
 - No hand-off view has been checked in a chip-level tool.

@@ -345,3 +345,23 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed in detail
      - 
      - 018_eco_full_route
+   * - ECO routing only the changed nets, main build
+     - 46efdec RTL, route stage of 4d88bf2, ECO of b2f4599 and ff6044c
+     - ECO route clean (0 violations after 64 iterations) in its second run; antenna stage failed (DRT-0206, three versions); final stage by hand without diodes or fill
+     - -1.440 (extracted, without antenna repair)
+     - -8.487
+     - -0.115 (ff)
+     - not measured (GRT-0115, congestion left on the incremental route)
+     - 0 after the ECO's route; antennas not repaired (107 nets)
+     - 821,544 (final stage, no diodes or fill)
+     - 019_incremental_eco
+   * - runs/018 layout with its split nets renamed, full sign-off
+     - 46efdec RTL, route and ECO stages of 4d88bf2, net names as be8165d
+     - final layout and GDS by hand; sign-off run of every check (scratch output, not recorded)
+     - +0.034 (final, extracted)
+     - 0.000
+     - +0.032 (ff)
+     - 0 (as runs/018)
+     - 0 (as runs/018)
+     - 821,529 after the ECO's repair, before its diodes and fill
+     - 019_incremental_eco
