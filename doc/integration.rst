@@ -298,7 +298,11 @@ driving each input and 20 fF on each output.
 With rev B's constraints, runs/014 read +2.638 ns of TX input setup at
 ss_100C_1v60, +0.516 ns of TX input hold at ff_n40C_1v95, +3.619 ns of output
 setup and +0.265 ns of output hold, extracted, on rev A's layout of the
-runs/011 flow. The sign-off command judges rev B's ports against rev A's
+runs/011 flow. On the runs/018 layout (runs/019, a trial not finished) the
+TX paths run 1.1 to 1.3 mm to the TX input registers and read +1.116 ns of
+TX input setup, +0.747 ns of TX input hold, +3.316 ns of output setup and
++0.199 ns of output hold, while paths that rev B does not touch missed
+setup and hold there. The sign-off command judges rev B's ports against rev A's
 entries of the locked limits, because those come first in its configuration.
 Rev B's 6.1 and 6.7 ns are held instead by the report script of the rev B
 final stage, which stops when the SDC gives any TX input or stream output less.
@@ -510,10 +514,12 @@ Open
 - Its clock tree misses the specification's insertion (3.500 ns, by less than
   1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
   the slew limit there.
-- Rev B has been tried on the runs/018 layout up to its routed database (341
-  instances added or moved, no route or antenna violation; runs/019), but its
-  final stage, sign-off, own checks, idle power and views were not run there.
-  Its last sign-off run is on the runs/011 flow (runs/014).
+- Rev B has been tried on the runs/018 layout (341 instances added or moved,
+  no route or antenna violation; runs/019): its ports met their budgets, but
+  paths that it does not touch missed setup (-0.391 ns at ss_100C_1v60) and
+  hold (-0.095 ns at ff_n40C_1v95) after its route, so its script needs a
+  timing repair. Its sign-off, own checks, idle power and views were not run
+  there. Its last sign-off run is on the runs/011 flow (runs/014).
 - SRAM timing at the slow and fast corners and SRAM power are estimates.
 - The IR drop leaves out the chip grid, dynamic drop and current density.
 - No hand-off view has been checked in a chip-level tool.

@@ -414,8 +414,32 @@ threads, 38 minutes)::
    revb: no route or antenna violations left
 
 The TX paths from the new pins are 1,091 to 1,343 um long. The ``_placed``
-figures are on placement estimates for the moved nets. Rev B's final stage,
-GDS, sign-off, own checks and views were not run on this database, and the
+figures are on placement estimates for the moved nets.
+
+Rev B's final stage (``flow/final.tcl`` and ``eco/revb_report.tcl``, as
+``eco/revb.mk`` runs them, by hand on 8 threads in the same scratch folder)
+then read, extracted, with rev B's constraints::
+
+   final: slow setup WNS -0.391 ns, TNS -34.933 ns, hold WNS -0.031 ns
+   final: fast setup WNS 4.196 ns, TNS 0.000 ns, hold WNS -0.095 ns
+   revb_ports: tx_input_setup at slow 1.116 ns, at u_tx.tx_data_in[0]$_DFF_P_/D
+   revb_ports: tx_input_hold at fast 0.747 ns, at u_tx.tx_data_in[26]$_DFF_P_/D
+   revb_ports: output_setup at slow 3.316 ns, at out_data[16]
+   revb_ports: output_hold at fast 0.199 ns, at out_valid
+   revb_antennas: 0 nets over the antenna ratio
+   revb_changes: added or moved 341, limit 1200
+
+So rev B's own ports meet their 6.1 ns and 6.7 ns budgets (+1.116 ns of TX
+input setup at ss_100C_1v60, +3.316 ns of output setup), but paths that the
+change does not touch miss: setup -0.391 ns at ss_100C_1v60 on
+``u_ref.update_operand[66]`` and its neighbours, hold -0.095 ns at
+ff_n40C_1v95 on ``u_frame.blk_shift[3]``, where rev A's final layout had
++0.034 ns and +0.032 ns. Rev B's TX repeaters' outputs are over the slew
+limit (up to 1.37 ns at ``revb_tx_repeater_3212307``). Which wires of the
+untouched paths changed was not read; the detailed route of the 132 rerouted
+nets and the diodes' legalization are where they can have changed. Rev B's
+script has no timing repair after its route, so this layout would fail
+``slack``. Its GDS, sign-off, own checks and views were not run, and the
 thread count was not the flow's 12.
 
 Rev B's port entries, tried again
