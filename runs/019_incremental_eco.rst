@@ -340,8 +340,12 @@ A survey of the same layout's instances (the check's own survey file, read
 row by row, with a nearest-tap distance of its own that is not the check's)
 puts the cells farthest from a tap in the channel west of lane 1's memory
 (x 1086 to 1112 um, y 500 to 552 um): flops of the blocker unit and repair
-buffers. Why the tap rows there miss them was not read. The item is listed in
-``signoff/pending``.
+buffers. The rows there run from 10.12 um to 1113.66 um, where lane 1's
+memory halo begins, and the tap pattern (a 27.6 um pitch, alternate rows
+offset) puts the last tap of the rows at y 500.48, 503.2 and 552.16 um at
+1058.92 to 1077.78 um, 35 to 55 um short of the row end. A tap at each row
+end beside a memory, in the floorplan, would mend it; not done in this
+session. The item is listed in ``signoff/pending``.
 
 Own checks on the same layout
 -----------------------------
