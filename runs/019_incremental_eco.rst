@@ -165,8 +165,10 @@ global router::
 The stage wrote no database.
 
 The antenna stage then put the diodes in without the global router
-(``372de3c``, below), and then also read the flow's constraints
-(``7726a65``). Both runs failed as the first had: the detailed route went from
+(``372de3c``, below; its commit message names ``repair_antennas``'s guides as
+the cause, which the next run showed to be wrong), and then also read the
+flow's constraints (``7726a65``, whose commit message names the missing
+constraints as the cause, which its own run showed to be wrong too). Both runs failed as the first had: the detailed route went from
 3,030 violations (1,490, 1,419, then 103 within its third iteration) and,
 at the end of that iteration, reported pins of 90 clock nets and one other
 outside their guides, and ended with DRT-0206 on 91 broken nets, all clock
