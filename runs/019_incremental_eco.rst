@@ -390,7 +390,18 @@ Per clock and corner, for review row C3:
      - 0.015 to 0.072 ns
      - -0.153 to 0.072 ns
 
-The fault cases of the own checks were not run in this session.
+The fault cases of four own checks then ran on the same netlist and
+parasitics, by the commands of their make targets:
+
+- ``tests/scan/fault.py``: ``fault: PASS, the clean netlist passes and all
+  4 faults are caught (591 s)``;
+- ``tests/fourstate/fault.sh``: ``FOURSTATE FAULT CAUGHT``;
+- ``tests/power/fault.sh``: ``IDLE POWER FAULT CAUGHT ratio 8.5095``;
+- ``tests/clock/fault.tcl``: ``clock_fault: PASS, every fault was found``.
+
+The fault cases of the utilization, stitch and floorplan checks run on the
+placed database, which did not change; the floorplan case passed in the CI
+run of this session's checkout.
 
 Rev B's script on the runs/018 layout
 -------------------------------------
@@ -472,7 +483,7 @@ Not run
 
 - The committed ECO (``be8165d``'s full reroute with no antenna margin) and
   ``make signoff`` on its layout.
-- The hand-off views of any layout of this record, the own checks' fault
-  cases, and rev B past its routed database.
+- The hand-off views of any layout of this record, the utilization and
+  stitch fault cases, and rev B's sign-off, own checks and views.
 - Why the antenna stage's detailed route broke the clock nets in its third
   iteration, and why the tap rows miss the cells west of lane 1's memory.
