@@ -257,11 +257,13 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20
 
 # Legalize the new and resized cells around the locked rest
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend changed $inst
@@ -275,11 +277,12 @@ foreach inst $changed {
   }
 }
 # A buffer over a memory can be 340 um from the nearest row
+# Release only the cells locked here. The well taps are LOCKED from the
+# floorplan on. Released with the rest, 212 of them were moved by up to 22 um
+# in later legalization (runs/018), leaving cells 35 um from a tap.
 detailed_placement -max_displacement {600 300}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 foreach inst $held {
   $inst setPlacementStatus FIRM
