@@ -172,11 +172,83 @@ proc upsize_electrical_violators {max_passes} {
   foreach name $at_largest {
     puts "eco: $name is at its largest size and its net is still over a limit"
   }
-  global eco_at_largest
+  global eco_at_largest eco_unfixable
   set eco_at_largest $at_largest
+  set eco_unfixable $unfixable
   dict for {pin why} $unfixable {
     puts "eco: $pin over a limit, not sized ($why)"
   }
+}
+
+# Memory boxes with their halos, in um
+set macro_keepouts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend macro_keepouts [list [expr {[$box xMin] / double($units) - $macro_halo}] \
+      [expr {[$box yMin] / double($units) - $macro_halo}] [expr {[$box xMax] / double($units) + $macro_halo}] \
+      [expr {[$box yMax] / double($units) + $macro_halo}]]
+  }
+}
+
+proc inside_keepout {x y} {
+  global macro_keepouts
+  foreach box $macro_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Pick a split point on the line from the driver to the loads, nearest its
+# middle and outside every memory and halo
+# The plain midpoint put split buffers over lane 1's memory, and the
+# legalizer moved them up to 340 um to the nearest row, which left their
+# input nets at 0.54 pF (runs/018, runs/019).
+proc split_point {driver_x driver_y load_x load_y} {
+  foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+    set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
+    set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
+    if {[inside_keepout $x $y] eq ""} {
+      return [list $x $y]
+    }
+  }
+  # Otherwise step out of the memory at its nearest edge
+  set x [expr {($driver_x + $load_x) / 2.0}]
+  set y [expr {($driver_y + $load_y) / 2.0}]
+  lassign [inside_keepout $x $y] x0 y0 x1 y1
+  set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  return [list $x $y]
+}
+
+# Move a point to the centre of the nearest guide box of the net outside every
+# memory and halo, so that a buffer put there lies on the net's own route
+proc guide_point {net x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e12
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set guide_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set guide_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    if {[inside_keepout $guide_x $guide_y] ne ""} {
+      continue
+    }
+    set distance [expr {abs($guide_x - $x) + abs($guide_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $guide_x $guide_y]
+    }
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return $best
 }
 
 # Split the net of each driver that is at its largest size and still over a
@@ -222,8 +294,10 @@ proc buffer_electrical_violators {drivers} {
       continue
     }
     lassign [$inst getLocation] driver_x driver_y
-    set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set units [$block getDbUnitsPerMicron]
+    lassign [split_point [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
+      [expr {$x / [llength $loads] / double($units)}] [expr {$y / [llength $loads] / double($units)}]] x y
+    lassign [guide_point $net $x $y] x y
     # Name the new nets apart from the buffers: a net and a cell of one name
     # make the netlist unreadable to Yosys and Verilator (runs/018)
     insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
@@ -234,14 +308,67 @@ proc buffer_electrical_violators {drivers} {
   puts "eco: $added nets split by buffers"
 }
 
+# Put a buffer at each memory output whose net is over a limit, taking every
+# load, so that the memory drives only the short net to it
+# A memory output can not be sized. On the route stage's wires of runs/018
+# lane 1's dout1[29] drove 80 fF against its limit of 27.56 fF: its first
+# load, a repair buffer of the global route stage, stood 80 um from the pin
+# behind the held memory registers, and its route ran further round them.
+proc buffer_macro_outputs {pins} {
+  global eco_buffer_cell
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  dict for {pin_name why} $pins {
+    if {$why ne "no cell driver"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal] && [[$net_iterm getInst] isBlock]} {
+        dict set nets [$net getName] [list $net $net_iterm]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $nets {
+    lassign $entry net driver
+    set loads {}
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isInputSignal]} {
+        lappend loads [get_pins [plain_name [[$net_iterm getInst] getName]]/[[$net_iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    lassign [guide_point $net $x $y] x y
+    insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_pin -net_name eco_pin_net
+    incr added
+    puts [format "eco: memory output %s/%s buffered at its pin (%.0f %.0f) for %d loads" \
+      [plain_name [[$driver getInst] getName]] [[$driver getMTerm] getName] $x $y [llength $loads]]
+  }
+  puts "eco: $added memory outputs buffered at their pins"
+}
+
 # Setup margin of the sizing, for the change in wires when the resized cells'
 # nets are routed again
 set eco_setup_margin 0.05
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
 
 remove_fillers
+
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
+buffer_macro_outputs $eco_unfixable
 estimate_parasitics -placement
 foreach corner {slow fast typ} {
   read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
@@ -289,22 +416,108 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Route every net again, globally and then in detail
-# With only the nets on changed cells rerouted, the incremental global route
-# gave 993 nets new guides while 694 of them kept their old wires, took the
-# trunk rule off three clock nets, and the detailed router began from 26,258
-# violations and was still at 8,139 after its seventh iteration (runs/017).
-# From a fresh global route the first detailed route of the same layout
-# converged in 49 minutes.
-set changed_nets {}
+# Keep the route stage's guides, give the new nets their parent net's guides
+# and join each changed pin to its net's guides, then route every net again
+# in detail
+# A global route of the changed nets detoured them round lane 1's memory,
+# where the route stage's guides leave no capacity: 182 nets on the split
+# and pin buffers got 204 mm of guides for 44 mm of half-perimeter, up to
+# 4.6 mm for one of 114 um, with 40 congestion rounds or none, and 157 mm
+# with the layer adjustments taken off (runs/020). A fresh global route of
+# every net detoured unchanged ones too, a 400 um net over 3 mm (runs/018).
+# Without the global router the detailed route starts from the route stage's
+# guides, as the route stage did, and the repair above keeps the wires that
+# it was timed on.
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+  utl::error FLW 93 "The routed database holds no gcell grid."
+}
+set gcell_size [expr {[lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0]}]
+set tech [[ord::get_db] getTech]
+set guide_layers {}
+foreach name {li1 met1 met2 met3 met4} {
+  lappend guide_layers [$tech findLayer $name]
+}
+
+# Copy the guides of the net on a new buffer's input to the net on its
+# output, which runs along the same route; a chain of new buffers takes
+# several passes
+set copied 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set progress 0
+  foreach inst $changed {
+    set input_net ""
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output_net $net
+      } elseif {[$iterm isInputSignal]} {
+        set input_net $net
+      }
+    }
+    if {$output_net eq "" || $input_net eq ""} {
+      continue
+    }
+    if {[llength [$output_net getGuides]] > 0 || [llength [$input_net getGuides]] == 0} {
+      continue
+    }
+    foreach guide [$input_net getGuides] {
+      odb::dbGuide_create $output_net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }
+    incr copied
+    incr progress
+  }
+  if {$progress == 0} {
+    break
+  }
+}
+
+# Join each pin of a changed cell to the nearest guide box of its net by a
+# rectangle of gcells on every routing layer
+set joined 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
     }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      utl::error FLW 92 "Net [$net getName] of the changed cell [$inst getName] has no guides to join."
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best_distance -1
+    foreach guide $guides {
+      set box [$guide getBox]
+      set near_x [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+      set near_y [expr {min(max($pin_y, [$box yMin]), [$box yMax])}]
+      set distance [expr {abs($near_x - $pin_x) + abs($near_y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set target_x $near_x
+        set target_y $near_y
+      }
+    }
+    set x0 [expr {(min($pin_x, $target_x) / $gcell_size) * $gcell_size}]
+    set y0 [expr {(min($pin_y, $target_y) / $gcell_size) * $gcell_size}]
+    set x1 [expr {(max($pin_x, $target_x) / $gcell_size + 1) * $gcell_size}]
+    set y1 [expr {(max($pin_y, $target_y) / $gcell_size + 1) * $gcell_size}]
+    set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+    foreach layer $guide_layers {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    incr joined
   }
 }
+puts "eco: guides copied to $copied new nets, $joined pins of changed cells joined to their nets' guides"
+
+# Take out every signal wire
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -313,17 +526,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $changed_nets] nets on changed cells, $rerouted nets routed again"
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations $route_final_congestion_iterations \
-  -congestion_report_file $build_dir/5_3_eco_congestion.rpt -verbose
-
-# Repair antennas on the new guides before the detailed route, as the global
-# route stage does
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+puts "eco: $rerouted nets routed again in detail"
 check_placement -verbose
 
 # Route in detail, up to the router's own limit as in the route stage
@@ -331,18 +534,25 @@ check_placement -verbose
 set first_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
+write_db $build_dir/5_3_eco_routed.odb
 
 # Antennas on the routed nets, then fill
 # Repair here with no margin. With the guides' 50% the repair treated 402
 # nets where the checker found 93, routed all of them again globally, took
 # the trunk rule off two clock nets, and each round became a route of 34 to
 # 85 minutes (runs/018).
+# A round routes again while route violations are left too.
 set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {![check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]} {
+  set antenna_nets [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
+  set violations [route_violations $build_dir/5_3_eco_drc.rpt]
+  puts "eco: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
+  if {$antenna_nets == 0 && $violations == 0} {
     break
   }
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
+  }
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
     -droute_end_iter $first_route_end_iteration -verbose 1
 }
