@@ -23,25 +23,35 @@ $(REVB_SDC): constraints/func.sdc eco/func_sdc.patch
 
 $(REVB_STAMPS)/eco: $(STAMPS)/final $(REVB_SDC) FORCE
 	@$(STAGE) revb_eco $@ $(REVB)/logs/6_1_revb_eco.log \
-	  -i eco/revb.tcl -i eco/changes.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) \
+	  -i eco/revb.tcl -i eco/changes.tcl -i eco/revb_wires.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) \
 	  -i $(REVB_SDC) -i $(STAMPS)/final \
 	  -o $(REVB)/5_revb.odb -o $(REVB)/5_revb_changes.rpt \
 	  -- env $(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb.tcl
 	@grep -h '^revb\(_placed\)\?: .*\(added\|limit\)' $(REVB)/logs/6_1_revb_eco.log
 
-$(REVB_STAMPS)/final: $(REVB_STAMPS)/eco FORCE
-	@$(STAGE) revb_final $@ $(REVB)/logs/6_2_revb_final.log \
+# Timing repair on the routed wires, extracted in a session of their own
+$(REVB_STAMPS)/repair: $(REVB_STAMPS)/eco FORCE
+	@$(STAGE) revb_repair $@ $(REVB)/logs/6_2_revb_repair.log \
+	  -i eco/revb_extract.tcl -i eco/revb_repair.tcl -i eco/changes.tcl -i eco/revb_wires.tcl -i $(ROUTE_CHECKS) \
+	  $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(REVB_SDC) -i $(STAMPS)/final -i $(REVB_STAMPS)/eco \
+	  -o $(REVB)/5_revb_repaired.odb -o $(REVB)/5_revb_repair_changes.rpt \
+	  -- sh -c '$(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_extract.tcl && \
+	  $(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_repair.tcl'
+	@grep -h '^revb_repair\(_before\|_timed\)\?: .*\(WNS\|added\|limit\|cells\)' $(REVB)/logs/6_2_revb_repair.log
+
+$(REVB_STAMPS)/final: $(REVB_STAMPS)/repair FORCE
+	@$(STAGE) revb_final $@ $(REVB)/logs/6_3_revb_final.log \
 	  -i flow/final.tcl -i eco/revb_report.tcl -i eco/changes.tcl \
-	  $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(REVB_SDC) -i $(REVB_STAMPS)/eco \
+	  $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(REVB_SDC) -i $(REVB_STAMPS)/repair \
 	  -o $(REVB)/6_final.odb -o $(REVB)/6_final.def -o $(REVB)/6_final.v \
 	  -o $(REVB)/6_final_slow.spef -o $(REVB)/6_final_fast.spef -o $(REVB)/6_final_typ.spef \
 	  -o $(REVB)/6_revb.rpt -o $(REVB)/6_revb_changes.rpt \
-	  -- sh -c '$(REVB_ENV) FINAL_INPUT=5_revb.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl && \
+	  -- sh -c '$(REVB_ENV) FINAL_INPUT=5_revb_repaired.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl && \
 	  $(REVB_ENV) $(OPENROAD) eco/revb_report.tcl'
-	@grep -h '^revb_\(ports\|changes\|antennas\):' $(REVB)/logs/6_2_revb_final.log
+	@grep -h '^revb_\(ports\|changes\|antennas\|timing\):' $(REVB)/logs/6_3_revb_final.log
 
 $(REVB_STAMPS)/gds: $(REVB_STAMPS)/final FORCE
-	@$(STAGE) revb_gds $@ $(REVB)/logs/6_3_revb_gds.log \
+	@$(STAGE) revb_gds $@ $(REVB)/logs/6_4_revb_gds.log \
 	  -i scripts/stream_gds.py -i $(REVB_STAMPS)/final \
 	  -o $(REVB)/6_final.gds \
 	  -- klayout -b -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$(REVB)/6_final.def \

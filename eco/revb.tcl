@@ -5,6 +5,7 @@ source flow/settings_route.tcl
 source flow/names.tcl
 source flow/checks.tcl
 source eco/changes.tcl
+source eco/revb_wires.tcl
 source flow/route_checks.tcl
 
 set build_dir $::env(BUILD_DIR)
@@ -21,6 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 # ones, and insert_buffer then stops with EST-0104.
 remove_fillers
 set before [instance_table $block]
+set clock_wires [clock_wire_table $block]
 
 # Time rev A's wires with rev B's constraints
 # Placement estimates go in first and the extracted wires over them, so that
@@ -187,10 +189,14 @@ puts "revb: [llength $tx_ports] pins on $pin_layer_horizontal from y [format %.2
 # Rebuffer each TX net
 # The port buffer moves beside its new pin. Repair buffers that rev A put on
 # the north route are taken out, and delay cells that hold repair put at the
-# register stay. A net whose path from the port buffer east along the band
-# and north to the register is longer than the repeater length gets one
-# repeater at its middle.
-set repeater_length 500.0
+# register stay. Repeaters go along the path from the port buffer east along
+# the band and north to the register, the first one close to the port
+# buffer, which is only a buf_4, and the rest evenly spaced.
+# One buf_4 at the middle of each path left 0.55 to 0.67 mm on each side and
+# read up to 1.37 ns of slew at ss_100C_1v60 after the route (runs/019).
+set repeater_cell sky130_fd_sc_hd__buf_8
+set first_repeater_distance 150.0
+set repeater_spacing 300.0
 set moved {}
 set removed_buffers {}
 set removed_diodes {}
@@ -258,14 +264,25 @@ foreach port $tx_ports {
   set east [expr {$next_x / double($dbu) - $core_x0}]
   set north [expr {$next_y / double($dbu) - $row_y}]
   set length [expr {abs($east) + abs($north)}]
-  if {$length > $repeater_length} {
-    set half [expr {$length / 2.0}]
-    if {$half <= abs($east)} {
-      set location [list [expr {$core_x0 + ($east < 0 ? -$half : $half)}] $row_y]
-    } else {
-      set location [list [expr {$next_x / double($dbu)}] [expr {$row_y + ($north < 0 ? -1 : 1) * ($half - abs($east))}]]
+  set distances {}
+  if {$length > $first_repeater_distance + $repeater_spacing} {
+    set rest [expr {$length - $first_repeater_distance}]
+    set count [expr {int(ceil($rest / $repeater_spacing))}]
+    for {set step 0} {$step < $count} {incr step} {
+      lappend distances [expr {$first_repeater_distance + $step * $rest / $count}]
     }
-    lappend long_nets [list $port $location]
+  }
+  set locations {}
+  foreach distance $distances {
+    if {$distance <= abs($east)} {
+      lappend locations [list [expr {$core_x0 + ($east < 0 ? -$distance : $distance)}] $row_y]
+    } else {
+      lappend locations [list [expr {$next_x / double($dbu)}] \
+        [expr {$row_y + ($north < 0 ? -1 : 1) * ($distance - abs($east))}]]
+    }
+  }
+  if {[llength $locations] > 0} {
+    lappend long_nets [list $port $locations]
   }
   puts "revb: $port [plain_name [$register getName]], path [format %.0f $length] um, $index cells ahead of the port buffer and [expr {[llength $cells] - $index - 1}] behind it"
 }
@@ -289,23 +306,27 @@ if {[llength $buffer_cells] > 0} {
 }
 puts "revb: [llength $removed_buffers] repair buffers and [llength [lsort -unique $removed_diodes]] diodes taken out"
 
-# Put the repeaters on the port buffers' output nets
+# Put the repeaters on the port buffers' output nets, each on the output net
+# of the one before it
 set index 0
 foreach entry $long_nets {
-  lassign $entry port location
+  lassign $entry port locations
   set cells [lindex [port_chain $port] 0]
-  set port_cell [lindex $cells [port_buffer_index $cells]]
-  foreach iterm [$port_cell getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
+  set driver [lindex $cells [port_buffer_index $cells]]
+  foreach location $locations {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
     }
+    set repeater [insert_buffer -net [$net getName] -buffer_cell $repeater_cell -location $location \
+      -buffer_name revb_tx_repeater_$index -net_name revb_tx_$index]
+    set driver [sta::sta_to_db_inst $repeater]
+    lappend moved $driver
+    incr index
   }
-  set repeater [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location $location \
-    -buffer_name revb_tx_repeater_$index -net_name revb_tx_$index]
-  lappend moved [sta::sta_to_db_inst $repeater]
-  incr index
 }
-puts "revb: [llength $long_nets] repeaters"
+puts "revb: $index repeaters on [llength $long_nets] nets"
 report_ports revb_buffered
 
 # Size cells on the output paths if rev B's output delay leaves them short
@@ -374,26 +395,44 @@ puts "revb: [dict size $nets] nets to reroute"
 # take the moved nets round the memories (runs/019)
 global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $build_dir/5_revb_congestion.rpt
+
+# Hold every clock wire fixed while the router runs
+# The router reads kept wires as its own and may rip them up near its
+# markers. With the clock wires left routed, the route and antenna rounds
+# rewired 219 clock nets that rev B does not change and left 115 of them open
+# (runs/020), which moved the clock arrival at untouched registers by up to
+# 0.4 ns. The detailed router does not rip up a net whose wire is fixed, but
+# the antenna repair's global router takes the wires of the nets that it
+# treats as changed whatever their type (two TX clock leaves when this was
+# first run). Each router step is therefore followed by a check that writes
+# back any clock wire that differs, and the router runs again after it.
+set_clock_wire_type $clock_wires FIXED
 set revb_route_end_iteration 64
 detailed_route -output_drc $build_dir/5_revb_drc.rpt \
   -droute_end_iter $revb_route_end_iteration -verbose 1
+set restored [restore_clock_wires "revb: route" $clock_wires]
 
 # Repair antennas on the routed nets with no margin, and route again while
-# antennas or route violations are left, then fill (as rev A's ECO, runs/019)
+# antennas or route violations are left or a clock wire had to be written
+# back, then fill (as rev A's ECO, runs/019)
 set routed_antenna_margin 0
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
   set antenna_nets [check_antennas -report_file $build_dir/5_revb_antennas.rpt]
   set violations [route_violations $build_dir/5_revb_drc.rpt]
-  puts "revb: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
-  if {$antenna_nets == 0 && $violations == 0} {
+  puts "revb: round $round, $antenna_nets nets over the antenna rule, $violations route violations, $restored clock wires written back"
+  if {$antenna_nets == 0 && $violations == 0 && $restored == 0} {
     break
   }
   if {$antenna_nets > 0} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
+    restore_clock_wires "revb: round $round antenna repair" $clock_wires
   }
   detailed_route -output_drc $build_dir/5_revb_drc.rpt \
     -droute_end_iter $revb_route_end_iteration -verbose 1
+  set restored [restore_clock_wires "revb: round $round route" $clock_wires]
 }
+set_clock_wire_type $clock_wires ROUTED
+check_clock_wires revb $clock_wires $block
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -403,9 +442,9 @@ report_changes revb $before [instance_table $block] $build_dir/5_revb_changes.rp
 # Stop on route or antenna violations left, after writing the database
 set violations [route_violations $build_dir/5_revb_drc.rpt]
 set antenna_left [check_antennas -report_file $build_dir/5_revb_antennas.rpt]
-if {$violations > 0 || $antenna_left > 0} {
+if {$violations > 0 || $antenna_left > 0 || $restored > 0} {
   write_db $build_dir/5_revb_failed.odb
-  utl::error FLW 91 "Rev B's route left $violations route violations and $antenna_left nets over the antenna rule"
+  utl::error FLW 91 "Rev B's route left $violations route violations and $antenna_left nets over the antenna rule, and wrote back $restored clock wires after its last route"
 }
 puts "revb: no route or antenna violations left"
 

@@ -76,8 +76,20 @@ if {[llength $faults] > 0} {
 }
 puts "revb_pins: [llength $tx_ports] TX pins on the west edge on $pin_layer_horizontal at a [format %.2f $pin_pitch_horizontal] um pitch, between [format %.2f $band_low] and [format %.2f $band_high] um"
 
-# Time the extracted layout with rev B's constraints
-source flow/timing.tcl
+# Time the extracted layout with rev B's constraints, at the flow's corners
+# and the typical one, as rev A's ECO sets them up
+set timing_file [open flow/timing.tcl]
+set timing_text [read $timing_file]
+close $timing_file
+if {[string first "define_corners slow fast\n" $timing_text] < 0} {
+  close $report
+  utl::error FLW 60 "flow/timing.tcl no longer defines the corners slow and fast."
+}
+eval [string map [list "define_corners slow fast\n" "define_corners slow fast typ\n"] $timing_text]
+read_liberty -corner typ $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+foreach master $sram_masters {
+  read_liberty -corner typ $views_dir/${master}_$sram_corner.lib
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 # Hold the constraints as read to rev B's port budgets on clk
@@ -123,8 +135,17 @@ puts "revb_budgets: TX inputs at least $tx_input_budget ns and outputs at least 
 puts $report "tx_input_budget_ns $tx_input_budget"
 puts $report "output_budget_ns $output_budget"
 
-foreach corner {slow fast} {
+foreach corner {slow fast typ} {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+
+# Report the design's worst slack at each corner
+foreach corner {slow typ fast} {
+  set setup [format %.3f [expr {[sta::worst_slack_scene $corner max] * 1e9}]]
+  set hold [format %.3f [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+  puts "revb_timing: $corner setup WNS $setup ns, hold WNS $hold ns"
+  puts $report "${corner}_setup_wns_ns $setup"
+  puts $report "${corner}_hold_wns_ns $hold"
 }
 
 set inputs [get_ports $tx_ports]
