@@ -251,11 +251,180 @@ proc guide_point {net x y} {
   return $best
 }
 
+# Indices of the guide boxes under a pin
+proc guide_boxes_at {boxes iterm} {
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set found {}
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# Pick split points along the net's guides from its driver to its farthest
+# load over the limit, one every split spacing, each at the centre of the
+# guide box on that path nearest its place and outside every memory and halo
+# The guide boxes are joined where they overlap or touch, with the distance
+# between their centres as the edge length. The nearest guide box to the
+# straight line's midpoint outside the memories put 55 of the 90 split
+# buffers of runs/020 in the last tenth of the distance at one end of their
+# net, since those nets run round lane 1's memory or over it on met4 for 2 to
+# 4 mm, and a buffer at one end leaves the long wire on one side (1.12 ns of
+# slew behind eco_split12180).
+proc route_split_points {net driver_iterm load_iterms spacing} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return ""
+  }
+
+  # Join boxes that overlap or touch
+  for {set i 0} {$i < $count} {incr i} {
+    set neighbours($i) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 acx acy
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1 bcx bcy
+      if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        set length [expr {abs($acx - $bcx) + abs($acy - $bcy)}]
+        lappend neighbours($i) [list $j $length]
+        lappend neighbours($j) [list $i $length]
+      }
+    }
+  }
+
+  # Shortest distances along the guides from the driver
+  set sources [guide_boxes_at $boxes $driver_iterm]
+  if {[llength $sources] == 0} {
+    return ""
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set distance($i) 1e18
+    set previous($i) -1
+  }
+  set open {}
+  foreach source $sources {
+    set distance($source) 0.0
+    lappend open $source
+  }
+  while {[llength $open] > 0} {
+    set best_index 0
+    set best_node [lindex $open 0]
+    set index 0
+    foreach node $open {
+      if {$distance($node) < $distance($best_node)} {
+        set best_node $node
+        set best_index $index
+      }
+      incr index
+    }
+    set open [lreplace $open $best_index $best_index]
+    foreach edge $neighbours($best_node) {
+      lassign $edge next length
+      set through [expr {$distance($best_node) + $length}]
+      if {$through < $distance($next)} {
+        if {$distance($next) >= 1e18} {
+          lappend open $next
+        }
+        set distance($next) $through
+        set previous($next) $best_node
+      }
+    }
+  }
+
+  # Path to the farthest load
+  set far -1
+  foreach iterm $load_iterms {
+    foreach node [guide_boxes_at $boxes $iterm] {
+      if {$distance($node) < 1e18 && ($far < 0 || $distance($node) > $distance($far))} {
+        set far $node
+      }
+    }
+  }
+  if {$far < 0} {
+    return ""
+  }
+  set path {}
+  for {set node $far} {$node >= 0} {set node $previous($node)} {
+    lappend path $node
+  }
+
+  # Points along the path, from box centre to box centre, at each split place
+  # or the nearest place to it outside the memories
+  set path [lreverse $path]
+  set length [expr {$distance($far) / $units}]
+  set segments [expr {max(2, int(ceil($length / $spacing)))}]
+  set step [expr {$length / $segments}]
+  set points {}
+  for {set k 1} {$k < $segments} {incr k} {
+    set found ""
+    for {set offset 0.0} {$offset < $step / 2.0} {set offset [expr {$offset + 5.0}]} {
+      foreach place [list [expr {$k * $step + $offset}] [expr {$k * $step - $offset}]] {
+        set point [path_point $path distance $boxes [expr {$place * $units}]]
+        if {$point eq ""} {
+          continue
+        }
+        lassign $point x y
+        set x [expr {$x / $units}]
+        set y [expr {$y / $units}]
+        if {[inside_keepout $x $y] eq ""} {
+          set found [list $x $y $place]
+          break
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found ne ""} {
+      lappend points $found
+    }
+  }
+  return [list $length $points]
+}
+
+# Point at a distance along a path of guide boxes, between box centres
+proc path_point {path distance_name boxes place} {
+  upvar 1 $distance_name distance
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    set from [lindex $path [expr {$i - 1}]]
+    set to [lindex $path $i]
+    if {$place < $distance($from) || $place > $distance($to)} {
+      continue
+    }
+    lassign [lindex $boxes $from] x0 y0 x1 y1 from_x from_y
+    lassign [lindex $boxes $to] x0 y0 x1 y1 to_x to_y
+    set along [expr {$place - $distance($from)}]
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    if {$along <= abs($dx)} {
+      return [list [expr {$from_x + ($dx < 0 ? -$along : $along)}] $from_y]
+    }
+    set along [expr {$along - abs($dx)}]
+    return [list $to_x [expr {$from_y + ($dy < 0 ? -$along : $along)}]]
+  }
+  return ""
+}
+
 # Split the net of each driver that is at its largest size and still over a
 # limit: a buffer halfway between the driver and the loads over the limit takes
 # those loads, so that each half carries half the wire
 proc buffer_electrical_violators {drivers} {
-  global eco_buffer_cell
+  global eco_buffer_cell eco_split_spacing
   set block [ord::get_db_block]
   tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -max_count 100000}
   set over {}
@@ -265,6 +434,7 @@ proc buffer_electrical_violators {drivers} {
     }
   }
   set added 0
+  set split_nets 0
   foreach name $drivers {
     set inst [$block findInst $name]
     set output ""
@@ -278,12 +448,14 @@ proc buffer_electrical_violators {drivers} {
     }
     set net [$output getNet]
     set loads {}
+    set load_iterms {}
     set x 0
     set y 0
     foreach iterm [$net getITerms] {
       set pin_name [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
       if {[$iterm isInputSignal] && [dict exists $over $pin_name]} {
         lappend loads [get_pins $pin_name]
+        lappend load_iterms $iterm
         lassign [[$iterm getInst] getLocation] load_x load_y
         set x [expr {$x + $load_x}]
         set y [expr {$y + $load_y}]
@@ -297,15 +469,36 @@ proc buffer_electrical_violators {drivers} {
     set units [$block getDbUnitsPerMicron]
     lassign [split_point [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
       [expr {$x / [llength $loads] / double($units)}] [expr {$y / [llength $loads] / double($units)}]] x y
-    lassign [guide_point $net $x $y] x y
+    set points {}
+    set on_route [route_split_points $net $output $load_iterms $eco_split_spacing]
+    if {$on_route ne ""} {
+      lassign $on_route route_length points
+    }
+    if {[llength $points] == 0} {
+      lassign [guide_point $net $x $y] x y
+      set points [list [list $x $y 0]]
+      puts "eco: split point of $name from the straight line, no path along its guides"
+    } else {
+      puts [format "eco: net of %s split at %d points along its %.0f um of guides" $name [llength $points] $route_length]
+    }
+
+    # Put the buffers in from the loads back to the driver, each taking the
+    # one after it as its load
     # Name the new nets apart from the buffers: a net and a cell of one name
     # make the netlist unreadable to Yosys and Verilator (runs/018)
-    insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
-      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
-    incr added
-    puts [format "eco: net of %s split by a buffer at (%.0f %.0f) for %d loads" $name $x $y [llength $loads]]
+    set net_name [plain_name [$net getName]]
+    set load_pins $loads
+    foreach point [lreverse $points] {
+      lassign $point x y place
+      set buffer [insert_buffer -buffer_cell $eco_buffer_cell -net $net_name -load_pins $load_pins \
+        -location [list $x $y] -buffer_name eco_split -net_name eco_split_net]
+      set load_pins [get_pins [get_full_name $buffer]/A]
+      incr added
+      puts [format "eco: net of %s split by %s at (%.0f %.0f), %.0f um along its guides" $name [get_full_name $buffer] $x $y $place]
+    }
+    incr split_nets
   }
-  puts "eco: $added nets split by buffers"
+  puts "eco: $split_nets nets split by $added buffers"
 }
 
 # Put a buffer at each memory output whose net is over a limit, taking every
@@ -363,6 +556,9 @@ proc buffer_macro_outputs {pins} {
 # nets are routed again
 set eco_setup_margin 0.05
 set eco_buffer_cell sky130_fd_sc_hd__buf_8
+# Rev B's buf_8 repeaters at most 300 um apart read at most 0.323 ns of slew
+# at ss_100C_1v60 on their routed wires (runs/020)
+set eco_split_spacing 300.0
 
 remove_fillers
 
@@ -440,10 +636,10 @@ foreach name {li1 met1 met2 met3 met4} {
 }
 
 # Copy the guides of the net on a new buffer's input to the net on its
-# output, which runs along the same route; a chain of new buffers takes
-# several passes
+# output, which runs along the same route; a chain of new buffers takes a
+# pass for each buffer
 set copied 0
-for {set pass 1} {$pass <= 10} {incr pass} {
+for {set pass 1} {$pass <= 100} {incr pass} {
   set progress 0
   foreach inst $changed {
     set input_net ""
