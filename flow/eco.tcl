@@ -251,19 +251,32 @@ proc guide_point {net x y} {
   return $best
 }
 
-# Indices of the guide boxes under a pin
+# Indices of the guide boxes under a pin, or else the nearest box
+# A resized cell's pins can lie outside the gcells that its net's guides
+# cover: 23 of 90 nets found no path when only the boxes under the pin's
+# centre counted (runs/020).
 proc guide_boxes_at {boxes iterm} {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set found {}
+  set nearest -1
+  set nearest_distance 0
   set index 0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       lappend found $index
     }
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
     incr index
+  }
+  if {[llength $found] == 0 && $nearest >= 0} {
+    lappend found $nearest
   }
   return $found
 }
