@@ -15,9 +15,10 @@ flow is the final layout of runs/018, whose full sign-off run (runs/019, on
 the layout with its ECO split nets renamed) fails on signal slew and on the
 distance of some cells to a tap, and whose clock misses its insertion and
 skew limits at the slow corner. The committed flow's ECO has changed since
-that layout was made and has not been run. Rev B's script has been tried on
-the runs/018 layout but not finished or signed off there (runs/019); its
-last sign-off run is on rev A's layout of the runs/011 flow (runs/014). Each
+that layout was made and has not been run. Rev B's script has been run stage by
+stage on the runs/018 layout in a scratch folder but not signed off there
+(runs/020); its last sign-off run is on rev A's layout of the runs/011 flow
+(runs/014). Each
 figure below names the run that made it, and you must take the final figures
 from the closing run of each revision.
 
@@ -298,11 +299,12 @@ driving each input and 20 fF on each output.
 With rev B's constraints, runs/014 read +2.638 ns of TX input setup at
 ss_100C_1v60, +0.516 ns of TX input hold at ff_n40C_1v95, +3.619 ns of output
 setup and +0.265 ns of output hold, extracted, on rev A's layout of the
-runs/011 flow. On the runs/018 layout (runs/019, a trial not finished) the
-TX paths run 1.1 to 1.3 mm to the TX input registers and read +1.116 ns of
-TX input setup, +0.747 ns of TX input hold, +3.316 ns of output setup and
-+0.199 ns of output hold, while paths that rev B does not touch missed
-setup and hold there. The sign-off command judges rev B's ports against rev A's
+runs/011 flow. On the runs/018 layout, with rev B's current script run stage by
+stage in a scratch folder (runs/020), the TX paths run 1.1 to 1.3 mm to the
+TX input registers through four buf_8 repeaters each and read +2.063 ns of
+TX input setup, +0.694 ns of TX input hold, +3.240 ns of output setup and
++0.233 ns of output hold, and every other path reads as on rev A's layout
+(setup +0.034 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95). The sign-off command judges rev B's ports against rev A's
 entries of the locked limits, because those come first in its configuration.
 Rev B's 6.1 and 6.7 ns are held instead by the report script of the rev B
 final stage, which stops when the SDC gives any TX input or stream output less.
@@ -501,7 +503,9 @@ runs/011, and the views, sign-off and own checks about 41 minutes more.
 Rev B may add or move at most 1,200 instances of rev A's layout. In runs/014
 it added 379 (33 repeaters and 346 antenna diodes) and moved 66 (the 33 TX
 port buffers and the hold delay cells ahead of them), 445 in all, on rev A's
-layout of the runs/011 flow.
+layout of the runs/011 flow. On the runs/018 layout its current script
+added 137 (132 repeaters, 4 diodes and 1 hold delay cell) and moved 66, 203
+in all (runs/020).
 
 Open
 ----
@@ -514,12 +518,10 @@ Open
 - Its clock tree misses the specification's insertion (3.500 ns, by less than
   1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
   the slew limit there.
-- Rev B has been tried on the runs/018 layout (341 instances added or moved,
-  no route or antenna violation; runs/019): its ports met their budgets, but
-  paths that it does not touch missed setup (-0.391 ns at ss_100C_1v60) and
-  hold (-0.095 ns at ff_n40C_1v95) after its route, so its script needs a
-  timing repair. Its sign-off, own checks, idle power and views were not run
-  there. Its last sign-off run is on the runs/011 flow (runs/014).
+- Rev B has been run stage by stage on the runs/018 layout (203 instances
+  added or moved, no route or antenna violation, timing as rev A's;
+  runs/020). Its GDS, sign-off, own checks, idle power and views were not
+  run there. Its last sign-off run is on the runs/011 flow (runs/014).
 - SRAM timing at the slow and fast corners and SRAM power are estimates.
 - The IR drop leaves out the chip grid, dynamic drop and current density.
 - No hand-off view has been checked in a chip-level tool.
