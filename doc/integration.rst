@@ -513,8 +513,9 @@ Open
 - The block you will receive is not yet built. The best rev A layout of the
   current flow (runs/018) fails sign-off on signal slew (484 pins over the
   0.5 ns limit at ss_100C_1v60, five lane 1 memory outputs over their
-  capacitance limit) and on the distance of 100 cells to a tap, and the
-  committed flow's ECO has changed since it was made (runs/019).
+  capacitance limit) and on the distance of 100 cells to a tap (taps that
+  its ECO had moved), and the committed flow's ECO has changed since it was
+  made; its latest run was stopped before its final stage (runs/020).
 - Its clock tree misses the specification's insertion (3.500 ns, by less than
   1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
   the slew limit there.

@@ -3,9 +3,12 @@ ECO on the route stage's guides
 
 This record covers the cause of the tap-distance failure of runs/019, probes
 of the global routes that the ECO has used, the ECO that keeps the route
-stage's guides (``62763f6``) on the main build (RTL of ``46efdec``, flow of
+stage's guides (``62763f6`` to ``9bbc758``) on the main build (RTL of ``46efdec``, flow of
 ``a428c6e`` through global routing, route stage of ``4d88bf2`` unchanged),
-and the tool row tried again.
+rev B's repair of its clock wires and timing, and the tool row tried again.
+``make mutant-proofs`` passed again on the main checkout in this session,
+and so did ``make utilization`` and the fault cases of utilization,
+stitching and the floorplan check.
 
 Well taps moved by the ECO
 --------------------------
@@ -160,8 +163,64 @@ shortest path runs from the driver's box to the farthest load over the
 limit, and a buffer goes every 300 um along it (the spacing at which rev B's
 buf_8 repeaters read at most 0.323 ns, below), moved along the path to the
 nearest place outside every memory and halo. On the route stage's database
-``net8748`` got 12 points from 290 to 3,481 um along its 3,771 um. In the
-ECO's second run this gave 396 buffers on the 90 nets.
+``net8748`` got 12 points from 290 to 3,481 um along its 3,771 um.
+
+Second and third runs (``997e9d1``, ``9bbc758``)
+-----------------------------------------------
+
+The second run put 396 buffers on the 90 nets, but 23 nets found no path
+and fell back to one split on the straight line, because a driver resized
+by the repair had its pins outside the gcells of its net's guides. It was
+stopped in its detailed route. A pin outside every guide box of its net now
+takes the nearest box (``9bbc758``), and the third run found a path for
+every net::
+
+   eco: 90 nets split by 503 buffers
+   eco: 670 new or resized cells
+   eco: guides copied to 537 new nets, 1372 pins of changed cells joined to their nets' guides
+   eco_repaired: slow setup WNS 0.055 ns, TNS 0.000 ns, hold WNS 0.261 ns
+   eco_repaired: fast setup WNS 4.603 ns, TNS 0.000 ns, hold WNS 0.030 ns
+
+Its first detailed route went from 65,623 violations to 0 in 30 iterations
+and 113 minutes (12 threads). Every one of the 35,880 taps was still LOCKED
+and in its place of the route stage. The first antenna check found 95 nets
+over the rule and the repair put in 108 diodes. That route, extracted at the
+slow and fast corners in a scratch session (the commands of the first run's
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First detailed route of the ECO
+     - Setup WNS, ss
+     - Hold WNS, ff
+     - Pins over the slew limit, ss and ff together (clock pins)
+     - Worst slew
+     - Memory outputs over their capacitance limit
+   * - One split at the straight line (``62763f6``)
+     - -0.449 ns
+     - +0.03 ns
+     - 240 (21)
+     - 4.39 ns
+     - 1
+   * - Chains along the guides (``9bbc758``)
+     - -0.48 ns
+     - +0.03 ns
+     - 79 (21)
+     - 2.36 ns
+     - 1
+
+The chains took the worst slew from 4.39 ns to 2.36 ns and the pins over the
+limit from 240 to 79, but setup got no better. The worst path
+(``u_frame.rx_delay[3]`` to ``u_sub.u_mem.addr0_q[8]``) runs through a chain
+of six buf_8 buffers at 0.30 to 0.32 ns each, and the last of them,
+``eco_split12414``, drives 0.549 pF at 1.114 ns of slew, because the last
+buffer of a chain takes every load over the limit, some of which stand far
+back along the route. Each load should be taken by the chain buffer nearest
+it along the path; that is not yet written. Lane 1's ``dout1[29]`` still
+reads 0.08 pF with its buffer at the pin, and why was not read. The run was
+stopped in its first antenna round, at the end of the session, so its
+final stage, sign-off and own checks were not run.
 
 Rev B: clock wires rewired by the router
 ----------------------------------------

@@ -365,3 +365,33 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0 (as runs/018)
      - 821,529 after the ECO's repair, before its diodes and fill
      - 019_incremental_eco
+   * - ECO on the route stage's guides, first run, main build
+     - 46efdec RTL, route stage of 4d88bf2, ECO of 62763f6
+     - ECO's first detailed route clean (107 min); stopped in its first antenna round
+     - -0.449 (first route, extracted in a scratch session)
+     - 
+     - +0.03 (ff)
+     - none (no global route)
+     - 0 after the first route; 1,286 when stopped in the antenna round
+     - 
+     - 020_eco_route_guides
+   * - Rev B with held clock wires and its repair, scratch folder
+     - rev B script of 0c4aa35 on the runs/018 final layout
+     - rev B route, repair and final stage by hand; no GDS or sign-off
+     - +0.034 (final, extracted)
+     - 0.000
+     - +0.032 (ff)
+     - 
+     - 0 (route and antenna rounds)
+     - 827,698 (repair stage)
+     - 020_eco_route_guides
+   * - ECO with split chains along the guides, main build
+     - 46efdec RTL, route stage of 4d88bf2, ECO of 9bbc758
+     - ECO's first detailed route clean (113 min); stopped in its first antenna round
+     - -0.48 (first route, extracted in a scratch session)
+     - 
+     - +0.03 (ff)
+     - none (no global route)
+     - 0 after the first route
+     - 
+     - 020_eco_route_guides
