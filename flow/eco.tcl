@@ -407,7 +407,19 @@ proc route_split_points {net driver_iterm load_iterms spacing} {
       lappend points $found
     }
   }
-  return [list $length $points]
+
+  # Place of each load along the guides
+  set load_places {}
+  foreach iterm $load_iterms {
+    set place 0.0
+    foreach node [guide_boxes_at $boxes $iterm] {
+      if {$distance($node) < 1e18} {
+        set place [expr {max($place, $distance($node) / $units)}]
+      }
+    }
+    lappend load_places [list $iterm $place]
+  }
+  return [list $length $points $load_places]
 }
 
 # Point at a distance along a path of guide boxes, between box centres
@@ -483,9 +495,10 @@ proc buffer_electrical_violators {drivers} {
     lassign [split_point [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
       [expr {$x / [llength $loads] / double($units)}] [expr {$y / [llength $loads] / double($units)}]] x y
     set points {}
+    set load_places {}
     set on_route [route_split_points $net $output $load_iterms $eco_split_spacing]
     if {$on_route ne ""} {
-      lassign $on_route route_length points
+      lassign $on_route route_length points load_places
     }
     if {[llength $points] == 0} {
       lassign [guide_point $net $x $y] x y
@@ -496,18 +509,43 @@ proc buffer_electrical_violators {drivers} {
     }
 
     # Put the buffers in from the loads back to the driver, each taking the
-    # one after it as its load
+    # one after it and the loads over the limit that lie beyond it along the
+    # guides, so that no buffer drives more than one spacing of the route
+    # With every such load on the last buffer, eco_split12414 drove 0.549 pF
+    # at 1.114 ns of slew back along the route (runs/020).
     # Name the new nets apart from the buffers: a net and a cell of one name
     # make the netlist unreadable to Yosys and Verilator (runs/018)
     set net_name [plain_name [$net getName]]
-    set load_pins $loads
+    if {[llength $load_places] == 0} {
+      foreach pin $loads {
+        lappend load_places [list [sta::sta_to_db_pin $pin] 1e18]
+      }
+    }
+    set taken {}
+    set next_input ""
     foreach point [lreverse $points] {
       lassign $point x y place
+      set load_pins {}
+      if {$next_input ne ""} {
+        lappend load_pins $next_input
+      }
+      foreach entry $load_places {
+        lassign $entry iterm load_place
+        set pin_name [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        if {$load_place >= $place && [lsearch -exact $taken $pin_name] < 0} {
+          lappend load_pins [get_pins $pin_name]
+          lappend taken $pin_name
+        }
+      }
+      if {[llength $load_pins] == 0} {
+        continue
+      }
       set buffer [insert_buffer -buffer_cell $eco_buffer_cell -net $net_name -load_pins $load_pins \
         -location [list $x $y] -buffer_name eco_split -net_name eco_split_net]
-      set load_pins [get_pins [get_full_name $buffer]/A]
+      set next_input [get_pins [get_full_name $buffer]/A]
       incr added
-      puts [format "eco: net of %s split by %s at (%.0f %.0f), %.0f um along its guides" $name [get_full_name $buffer] $x $y $place]
+      puts [format "eco: net of %s split by %s at (%.0f %.0f), %.0f um along its guides, for %d loads" \
+        $name [get_full_name $buffer] $x $y $place [llength $load_pins]]
     }
     incr split_nets
   }
