@@ -216,11 +216,15 @@ limit from 240 to 79, but setup got no better. The worst path
 of six buf_8 buffers at 0.30 to 0.32 ns each, and the last of them,
 ``eco_split12414``, drives 0.549 pF at 1.114 ns of slew, because the last
 buffer of a chain takes every load over the limit, some of which stand far
-back along the route. Each load should be taken by the chain buffer nearest
-it along the path; that is not yet written. Lane 1's ``dout1[29]`` still
+back along the route. Each buffer of a chain now takes the loads over the
+limit that lie beyond it along the guides (``e175ab6``). In a scratch session
+on the route stage's database this spread ``wire6390``'s loads over its
+chain of six (three loads at 1,474 um, one each elsewhere); it has not run
+as a stage. Lane 1's ``dout1[29]`` still
 reads 0.08 pF with its buffer at the pin, and why was not read. The run was
-stopped in its first antenna round, at the end of the session, so its
-final stage, sign-off and own checks were not run.
+stopped in its first antenna round (the detailed route at 335 violations
+after four iterations), at the end of the session, so its final stage,
+sign-off and own checks were not run.
 
 Rev B: clock wires rewired by the router
 ----------------------------------------
