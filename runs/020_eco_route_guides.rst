@@ -6,7 +6,7 @@ of the global routes that the ECO has used, the ECO that keeps the route
 stage's guides (``62763f6`` to ``9bbc758``) on the main build (RTL of ``46efdec``, flow of
 ``a428c6e`` through global routing, route stage of ``4d88bf2`` unchanged),
 rev B's repair of its clock wires and timing, and the tool row tried again.
-``make mutant-proofs`` passed again on the main checkout in this session,
+``make mutant-proofs`` passed again on the main checkout beside these runs,
 and so did ``make utilization`` and the fault cases of utilization,
 stitching and the floorplan check.
 
@@ -223,7 +223,7 @@ chain of six (three loads at 1,474 um, one each elsewhere); it has not run
 as a stage. Lane 1's ``dout1[29]`` still
 reads 0.08 pF with its buffer at the pin, and why was not read. The run was
 stopped in its first antenna round (the detailed route at 335 violations
-after four iterations), at the end of the session, so its final stage,
+after four iterations), so that the work could land, and its final stage,
 sign-off and own checks were not run.
 
 Rev B: clock wires rewired by the router
