@@ -552,14 +552,34 @@ proc buffer_electrical_violators {drivers} {
   puts "eco: $split_nets nets split by $added buffers"
 }
 
+# Point at a distance straight out from a pin across the nearest edge of its
+# memory
+proc pin_front {inst x y distance} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($units)}]
+  set y0 [expr {[$box yMin] / double($units)}]
+  set x1 [expr {[$box xMax] / double($units)}]
+  set y1 [expr {[$box yMax] / double($units)}]
+  set edges [list [list [expr {$x - $x0}] [expr {$x0 - $distance}] $y] \
+    [list [expr {$x1 - $x}] [expr {$x1 + $distance}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - $distance}]] \
+    [list [expr {$y1 - $y}] $x [expr {$y1 + $distance}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] gap x y
+  return [list $x $y]
+}
+
 # Put a buffer at each memory output whose net is over a limit, taking every
 # load, so that the memory drives only the short net to it
 # A memory output can not be sized. On the route stage's wires of runs/018
 # lane 1's dout1[29] drove 80 fF against its limit of 27.56 fF: its first
 # load, a repair buffer of the global route stage, stood 80 um from the pin
 # behind the held memory registers, and its route ran further round them.
+# The buffer goes just outside the halo straight out from the pin. At the
+# nearest guide box outside the halo it stood 76 um away, at the far end of
+# the old route's loop, and the pin still drove 0.08 pF (runs/021).
 proc buffer_macro_outputs {pins} {
-  global eco_buffer_cell
+  global eco_buffer_cell macro_halo macro_output_nets
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set nets [dict create]
@@ -593,9 +613,10 @@ proc buffer_macro_outputs {pins} {
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-    lassign [guide_point $net $x $y] x y
+    lassign [pin_front [$driver getInst] $x $y [expr {$macro_halo + 2.0}]] x y
     insert_buffer -buffer_cell $eco_buffer_cell -net [plain_name [$net getName]] -load_pins $loads \
       -location [list $x $y] -buffer_name eco_pin -net_name eco_pin_net
+    lappend macro_output_nets $net
     incr added
     puts [format "eco: memory output %s/%s buffered at its pin (%.0f %.0f) for %d loads" \
       [plain_name [[$driver getInst] getName]] [[$driver getMTerm] getName] $x $y [llength $loads]]
@@ -615,6 +636,7 @@ remove_fillers
 
 upsize_electrical_violators 4
 buffer_electrical_violators $eco_at_largest
+set macro_output_nets {}
 buffer_macro_outputs $eco_unfixable
 estimate_parasitics -placement
 foreach corner {slow fast typ} {
@@ -721,6 +743,36 @@ for {set pass 1} {$pass <= 100} {incr pass} {
   if {$progress == 0} {
     break
   }
+}
+
+# Give each memory output net one rectangle of gcells from the pin to its
+# buffer, since its old guides run the old route's loop; its buffer's output
+# net took those guides above
+foreach net $macro_output_nets {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$x0 eq ""} {
+      lassign [list $pin_x $pin_y $pin_x $pin_y] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, $pin_x)}]
+    set y0 [expr {min($y0, $pin_y)}]
+    set x1 [expr {max($x1, $pin_x)}]
+    set y1 [expr {max($y1, $pin_y)}]
+  }
+  set rect [odb::new_Rect [expr {($x0 / $gcell_size) * $gcell_size}] [expr {($y0 / $gcell_size) * $gcell_size}] \
+    [expr {($x1 / $gcell_size + 1) * $gcell_size}] [expr {($y1 / $gcell_size + 1) * $gcell_size}]]
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  puts [format "eco: %s guided straight from the pin over %.1f by %.1f um" [plain_name [$net getName]] \
+    [expr {([$rect xMax] - [$rect xMin]) / double([$block getDbUnitsPerMicron])}] \
+    [expr {([$rect yMax] - [$rect yMin]) / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Join each pin of a changed cell to the nearest guide box of its net by a
