@@ -15,10 +15,10 @@ flow is the final layout of runs/018, whose full sign-off run (runs/019, on
 the layout with its ECO split nets renamed) fails on signal slew and on the
 distance of some cells to a tap, and whose clock misses its insertion and
 skew limits at the slow corner. The committed flow's ECO has changed since
-that layout was made and has not been run. Rev B's script has been run stage by
-stage on the runs/018 layout in a scratch folder but not signed off there
-(runs/020); its last sign-off run is on rev A's layout of the runs/011 flow
-(runs/014). Each
+that layout was made, and its latest run did not finish (runs/021). Rev B's
+script has been run stage by stage on the runs/018 layout in a scratch
+folder and signed off there (runs/021): it fails on the same slew and tap
+misses as rev A's layout, and passes every other check. Each
 figure below names the run that made it, and you must take the final figures
 from the closing run of each revision.
 
@@ -300,7 +300,7 @@ With rev B's constraints, runs/014 read +2.638 ns of TX input setup at
 ss_100C_1v60, +0.516 ns of TX input hold at ff_n40C_1v95, +3.619 ns of output
 setup and +0.265 ns of output hold, extracted, on rev A's layout of the
 runs/011 flow. On the runs/018 layout, with rev B's current script run stage by
-stage in a scratch folder (runs/020), the TX paths run 1.1 to 1.3 mm to the
+stage in a scratch folder (runs/020, and again in runs/021 with the same figures), the TX paths run 1.1 to 1.3 mm to the
 TX input registers through four buf_8 repeaters each and read +2.063 ns of
 TX input setup, +0.694 ns of TX input hold, +3.240 ns of output setup and
 +0.233 ns of output hold, and every other path reads as on rev A's layout
@@ -389,7 +389,9 @@ six) in both checks. The real SRAM power has not been measured.
 In bypass the standard cells of the runs/018 layout drew 11.10 mW against
 94.44 mW at full load (11.8%, limit 15%) at tt_025C_1v80 on the typical SPEF,
 with the command of ``make idle-power`` (runs/019). The SRAMs are left out of
-that ratio. The idle power of rev B has not been measured.
+that ratio. Rev B's standard cells drew 11.16 mW against 94.51 mW (11.8%)
+with the same command on its own final netlist and typical SPEF, made from
+the runs/018 layout (runs/021).
 
 The SRAMs have typical views only (TT_1p8V_25C). The block is timed at every
 corner with those views, and the SDC derates their cell delays by 10% in each
@@ -515,14 +517,16 @@ Open
   0.5 ns limit at ss_100C_1v60, five lane 1 memory outputs over their
   capacitance limit) and on the distance of 100 cells to a tap (taps that
   its ECO had moved), and the committed flow's ECO has changed since it was
-  made; its latest run was stopped before its final stage (runs/020).
+  made; its latest run did not converge in detailed routing and was stopped
+  (runs/021).
 - Its clock tree misses the specification's insertion (3.500 ns, by less than
   1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
   the slew limit there.
 - Rev B has been run stage by stage on the runs/018 layout (203 instances
-  added or moved, no route or antenna violation, timing as rev A's;
-  runs/020). Its GDS, sign-off, own checks, idle power and views were not
-  run there. Its last sign-off run is on the runs/011 flow (runs/014).
+  added or moved, no route or antenna violation, timing as rev A's), with
+  its GDS, views, sign-off run and own checks (runs/021). Its sign-off run
+  fails only on rev A's slew and tap misses, which it carries over
+  unchanged. It has not run on a rev A layout of the current flow.
 - SRAM timing at the slow and fast corners and SRAM power are estimates.
 - The IR drop leaves out the chip grid, dynamic drop and current density.
 - No hand-off view has been checked in a chip-level tool.

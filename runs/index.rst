@@ -395,3 +395,33 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0 after the first route
      - 
      - 020_eco_route_guides
+   * - ECO with each chain buffer taking the loads beyond it, main build
+     - 46efdec RTL, route stage of 4d88bf2, ECO of e175ab6
+     - ECO's first detailed route, stopped at two met1 shorts in its 53rd iteration (193 min)
+     - +0.055 (repair, on estimates)
+     - 0.000
+     - +0.030 (ff, repair)
+     - none (no global route)
+     - 2 when stopped
+     - 
+     - 021_chain_loads_and_clock_repeaters
+   * - Clock repeaters at the tree stage, scratch build
+     - stitched placement of the main build, tree change not adopted
+     - tree stage and repair; global route stopped at 13 gcell edges over (FLW-0023)
+     - +0.291 (tree stage)
+     - 
+     - +0.028 (fast, tree stage)
+     - 13 (final global route)
+     - 
+     - 
+     - 021_chain_loads_and_clock_repeaters
+   * - Rev B stages, GDS, views and sign-off, scratch folder
+     - rev B script of 0c4aa35 on the runs/018 final layout with its split nets renamed
+     - SIGNOFF FAIL ebla_xmc-revb, 27 passed, placement and electrical as rev A's, record not written
+     - +0.034 (final, extracted)
+     - 0.000
+     - +0.032 (ff)
+     - 
+     - 0 (sign-off drc and routing pass)
+     - 827,698 (repair stage)
+     - 021_chain_loads_and_clock_repeaters
