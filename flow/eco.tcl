@@ -58,6 +58,100 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Pins over the antenna rule, from a report of check_antennas, each with its
+# worst ratio over the rule's limit and the layer of that ratio. A pin is
+# kept by its instance and pin names, since sizing swaps masters before the
+# diodes go in.
+proc antenna_pins {report_file} {
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set pins [dict create]
+  set net_name ""
+  set pin_name ""
+  set layer_name ""
+  set ratio ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+      set pin_name ""
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required]} {
+      if {$pin_name eq "" || $ratio eq "" || $required <= 0} {
+        utl::error FLW 95 "$report_file: a violation of net $net_name names no pin or ratio."
+      }
+      set slash [string last / $pin_name]
+      set key [list [string range $pin_name 0 [expr {$slash - 1}]] [string range $pin_name [expr {$slash + 1}] end]]
+      set over [expr {$ratio / $required}]
+      if {![dict exists $pins $key] || [lindex [dict get $pins $key] 0] < $over} {
+        dict set pins $key [list $over $layer_name]
+      }
+    } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer_name]} {
+      set ratio ""
+    }
+  }
+  return $pins
+}
+
+# Put diodes next to each pin over the antenna rule, connected to its net and
+# placed at the pin for the legalizer to move to a free site. One diode lifts
+# a side-area limit of 400 to about 2,770 (the rule's table with the diode's
+# 0.43 um2), so a pin up to four times over gets one, and one more for each
+# further four.
+set eco_diode_count 0
+proc insert_antenna_diodes {pins} {
+  global antenna_diode eco_diode_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set diodes {}
+  dict for {key entry} $pins {
+    lassign $key inst_name mterm_name
+    set over [lindex $entry 0]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 96 "Antenna pin $inst_name/$mterm_name is not in the design."
+    }
+    set iterm [$inst findITerm $mterm_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 97 "Antenna pin $inst_name/$mterm_name has no net."
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [expr {max(1, int(ceil($over / 4.0)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      incr eco_diode_count
+      set diode [odb::dbInst_create $block $master eco_antenna_$eco_diode_count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend diodes $diode
+    }
+  }
+  return $diodes
+}
+
+# The route stage's wires, which every unchanged net keeps, are checked here,
+# and their diodes go in with the ECO's other cells, so that the first route
+# places them. Repaired after a clean route instead (runs/023), the 97 nets
+# then taken out and routed again on new global routes, with diodes at and
+# beside the crowded spot west of lane 1's memory, left 22 violations there.
+set route_antenna_nets [check_antennas -report_file $build_dir/5_3_eco_route_antennas.rpt]
+set route_antenna_pins [antenna_pins $build_dir/5_3_eco_route_antennas.rpt]
+puts "eco: $route_antenna_nets nets of the route stage over the antenna rule, [dict size $route_antenna_pins] pins"
+
 
 # Repair by sizing, with a buffer only where the largest size fails
 # Every net here keeps its extracted wire. A buffer that repair inserts on a
@@ -651,6 +745,13 @@ report_stage $build_dir/5_3_eco_repaired.rpt eco_repaired
 report_typical eco_repaired
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+set route_diodes [insert_antenna_diodes $route_antenna_pins]
+set diode_pins [dict create]
+foreach key [dict keys $route_antenna_pins] {
+  dict set diode_pins $key 1
+}
+puts "eco: [llength $route_diodes] diodes for the route stage's antenna pins"
+
 # Legalize the new and resized cells around the locked rest
 set changed {}
 set locked {}
@@ -686,8 +787,8 @@ foreach inst $held {
 puts "eco: [llength $changed] new or resized cells"
 
 # Keep the route stage's guides, give the new nets their parent net's guides
-# and join each changed pin to its net's guides, then route every net again
-# in detail
+# and join each changed pin to its net's guides, then route the nets of the
+# changed cells again in detail beside the route stage's other wires
 # A global route of the changed nets detoured them round lane 1's memory,
 # where the route stage's guides leave no capacity: 182 nets on the split
 # and pin buffers got 204 mm of guides for 44 mm of half-perimeter, up to
@@ -777,6 +878,91 @@ foreach net $macro_output_nets {
 
 # Join each pin of a changed cell to the nearest guide box of its net by a
 # rectangle of gcells on every routing layer
+proc join_to_guides {iterm} {
+  global gcell_size guide_layers
+  set net [$iterm getNet]
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    utl::error FLW 92 "Net [$net getName] of the changed cell [[$iterm getInst] getName] has no guides to join."
+  }
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best_distance -1
+  foreach guide $guides {
+    set box [$guide getBox]
+    set near_x [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+    set near_y [expr {min(max($pin_y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($near_x - $pin_x) + abs($near_y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set target_x $near_x
+      set target_y $near_y
+    }
+  }
+  set x0 [expr {(min($pin_x, $target_x) / $gcell_size) * $gcell_size}]
+  set y0 [expr {(min($pin_y, $target_y) / $gcell_size) * $gcell_size}]
+  set x1 [expr {(max($pin_x, $target_x) / $gcell_size + 1) * $gcell_size}]
+  set y1 [expr {(max($pin_y, $target_y) / $gcell_size + 1) * $gcell_size}]
+  set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+}
+
+# Move a net's guides on the layer of its antenna violation and below to the
+# two layers above it, except for one gcell at each pin, so that the route
+# again climbs at the pin. A pin that still breaks the rule with a diode has a
+# long wire on that layer, and a diode that the router joins through a higher
+# layer does not count for it: after the first route of runs/023, three
+# rounds put a diode at the same six pins, each over the rule on met1 alone.
+# A cut layer, or the top guide layer, leaves nothing to lift to.
+proc can_lift {layer_name} {
+  global guide_layers
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  return [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" &&
+    [$layer getRoutingLevel] < [[lindex $guide_layers end] getRoutingLevel]}]
+}
+proc lift_guides {net layer_name} {
+  global gcell_size guide_layers
+  set tech [[ord::get_db] getTech]
+  set level [[$tech findLayer $layer_name] getRoutingLevel]
+  set upper {}
+  foreach layer $guide_layers {
+    if {[$layer getRoutingLevel] > $level && [llength $upper] < 2} {
+      lappend upper $layer
+    }
+  }
+  if {[llength $upper] == 0} {
+    return 0
+  }
+  set lifted 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getRoutingLevel] > $level} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach above $upper {
+      odb::dbGuide_create $net $above $above $box 0
+    }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$pin_x < [$box xMin] || $pin_x > [$box xMax] || $pin_y < [$box yMin] || $pin_y > [$box yMax]} {
+        continue
+      }
+      set x0 [expr {($pin_x / $gcell_size) * $gcell_size}]
+      set y0 [expr {($pin_y / $gcell_size) * $gcell_size}]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 [expr {$x0 + $gcell_size}] [expr {$y0 + $gcell_size}]] 0
+    }
+    odb::dbGuide_destroy $guide
+    incr lifted
+  }
+  return $lifted
+}
+
 set joined 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -784,48 +970,42 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} {
-      utl::error FLW 92 "Net [$net getName] of the changed cell [$inst getName] has no guides to join."
-    }
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best_distance -1
-    foreach guide $guides {
-      set box [$guide getBox]
-      set near_x [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
-      set near_y [expr {min(max($pin_y, [$box yMin]), [$box yMax])}]
-      set distance [expr {abs($near_x - $pin_x) + abs($near_y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best_distance $distance
-        set target_x $near_x
-        set target_y $near_y
-      }
-    }
-    set x0 [expr {(min($pin_x, $target_x) / $gcell_size) * $gcell_size}]
-    set y0 [expr {(min($pin_y, $target_y) / $gcell_size) * $gcell_size}]
-    set x1 [expr {(max($pin_x, $target_x) / $gcell_size + 1) * $gcell_size}]
-    set y1 [expr {(max($pin_y, $target_y) / $gcell_size + 1) * $gcell_size}]
-    set rect [odb::new_Rect $x0 $y0 $x1 $y1]
-    foreach layer $guide_layers {
-      odb::dbGuide_create $net $layer $layer $rect 0
-    }
+    join_to_guides $iterm
     incr joined
   }
 }
 puts "eco: guides copied to $copied new nets, $joined pins of changed cells joined to their nets' guides"
 
-# Take out every signal wire
-set rerouted 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# Take out the wires of the nets on changed cells, and keep every other wire
+# of the route stage. With every signal wire taken out and routed again, the
+# first route left 16 violations after 24 iterations in one spot west of lane
+# 1's memory (runs/022), where no cell had changed and the route stage had
+# ended clean, and every round that routed their nets again made the spot
+# worse; runs/021 had two met1 shorts left from its 50th iteration on. An
+# earlier ECO that also kept the unchanged wires (runs/019) routed the changed
+# nets globally first, which detoured them; here they keep the guides above.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-puts "eco: $rerouted nets routed again in detail"
+foreach net $macro_output_nets {
+  dict set touched [$net getName] $net
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets on changed cells routed again in detail, every other net keeps its wire"
+write_db $build_dir/5_3_eco_preroute.odb
 check_placement -verbose
 
 # Route in detail. The router's late iterations clear the last few
@@ -838,65 +1018,23 @@ detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
   -droute_end_iter $first_route_end_iteration -verbose 1
 write_db $build_dir/5_3_eco_routed.odb
 
-# Find the nets that the violations of a detailed route's report name
-# A violation between a wire and a cell names the cell too, and one that
-# names no net is counted, since routing again cannot clear it.
-proc violation_nets {report_file} {
-  set block [ord::get_db_block]
-  set file [open $report_file]
-  set nets {}
-  set without_net 0
-  foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {![string match "srcs:*" $line]} {
-      continue
-    }
-    set named 0
-    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-      if {![string match "net:*" $source]} {
-        continue
-      }
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {"\\" ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 94 "Net $name of $report_file is not in the design."
-      }
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-      set named 1
-    }
-    if {!$named} {
-      incr without_net
-    }
-  }
-  close $file
-  return [list $nets $without_net]
-}
-
-# Repair antennas and route the nets of the violations left again, in rounds
-# Repair here with no margin. With the guides' 50% the repair treated 402
-# nets where the checker found 93, routed all of them again globally, took
-# the trunk rule off two clock nets, and each round became a route of 34 to
-# 85 minutes (runs/018).
-# A net named in a violation loses its wire and is routed again from its
-# guides. Each round's route stops at 16 iterations, short of the router's
-# late iterations of 15 to 19 minutes (from the 43rd on in runs/021). On the
-# route stage's database, with 8 iterations a round, 110 diodes and 3 nets
-# went from 2,654 violations to 38, and the next round's 22 diodes and 18
-# nets from 984 to 67.
-# The last violations lie in one crowded spot of the band west of lane 1's
-# memory (runs/022). Spreading the cells round them in each round only moved
-# them east along the band (16, then 58, then 107 violations), so that spot
-# is a matter for placement.
+# Repair the antennas left after the route, and route again, in rounds
+# Each round puts diodes at the pins over the rule, legalizes them with every
+# other cell locked, joins the diodes to their nets' guides, lifts the guides
+# of the nets whose pins had a diode already, takes out the wires of all those
+# nets and routes for at most 16 iterations, on the wires of the last route.
+# A round with no antenna left routes again only.
+# The repair is the ECO's own, not repair_antennas, which takes out the wires
+# of every net that it treats and routes them again globally: after a clean
+# first route, its 110 diodes and the new global routes of 97 nets left 22
+# violations in the crowded spot west of lane 1's memory, and it took the
+# rule off four clock nets (GRT-0273, runs/023). Taking out the wires of the
+# nets named in violations and routing them again made that spot worse in
+# every round (runs/022).
 # The rounds stay in this session. Run in a session of its own on the
-# written database, the router's fourth iteration stopped with DRT-0206 on a
-# net that it had routed again (runs/022), as the antenna stage of runs/019
-# had on 91 nets.
-set routed_antenna_margin 0
+# written database, the router stopped with DRT-0206 (pins not reached) on
+# nets that it had not touched (runs/022, runs/023), as the antenna stage of
+# runs/019 had on 91 nets.
 set finish_rounds 6
 set finish_end_iteration 16
 set antenna_nets -1
@@ -908,19 +1046,62 @@ for {set round 1} {$round <= $finish_rounds} {incr round} {
   if {$antenna_nets == 0 && $violations == 0} {
     break
   }
-  if {$violations > 0} {
-    lassign [violation_nets $build_dir/5_3_eco_drc.rpt] nets without_net
+  if {$antenna_nets > 0} {
+    # A pin that had a diode in an earlier round gets its net's guides lifted
+    # instead, where a layer above the violation's is left
+    set fresh [dict create]
+    set repeated [dict create]
+    dict for {key entry} [antenna_pins $build_dir/5_3_eco_antennas.rpt] {
+      if {[dict exists $diode_pins $key] && [can_lift [lindex $entry 1]]} {
+        dict set repeated $key $entry
+      } else {
+        dict set fresh $key $entry
+        dict set diode_pins $key 1
+      }
+    }
+    set diodes [insert_antenna_diodes $fresh]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {100 20}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach diode $diodes {
+      set iterm [$diode findITerm DIODE]
+      join_to_guides $iterm
+      set net [$iterm getNet]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+    set lifted_nets 0
+    dict for {key entry} $repeated {
+      lassign $key inst_name mterm_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} $inst_name]]
+      }
+      set net [[$inst findITerm $mterm_name] getNet]
+      set lifted [lift_guides $net [lindex $entry 1]]
+      puts "eco: round $round, $inst_name/$mterm_name over the rule on [lindex $entry 1] again, $lifted guides of [$net getName] lifted"
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        incr lifted_nets
+      }
+    }
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      puts "eco: [$net getName] routed again for a violation"
     }
-    puts "eco: [llength $nets] nets routed again, $without_net violations name no net"
-  }
-  if {$antenna_nets > 0} {
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $routed_antenna_margin -allow_congestion
+    puts "eco: round $round, [llength $diodes] diodes, guides of $lifted_nets nets lifted, [llength $nets] nets routed again"
   }
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
     -droute_end_iter $finish_end_iteration -verbose 1
