@@ -65,7 +65,7 @@ help:
 	@echo "  make cts              timing repair on the built trees, $(B)/4_cts.odb"
 	@echo "  make grt              global routing, repair and antennas, $(B)/5_1_grt.odb"
 	@echo "  make route            detailed routing for the ECO's extraction, $(B)/5_route.odb"
-	@echo "  make eco              timing repair, every net routed again, antennas and fill, $(B)/5_3_eco.odb"
+	@echo "  make eco              timing repair, nets of changed cells routed again, antennas and fill, $(B)/5_3_eco.odb"
 	@echo "  make final            final database, netlist and SPEF per corner, $(B)/6_final.odb"
 	@echo "  make gds              GDS from the final DEF, $(B)/6_final.gds"
 	@echo "  make handoff          GDS, LEF, Liberty per corner, netlist, SPEF and SDC in $(B)/handoff"

@@ -5,6 +5,10 @@ REVB_STAMPS := $(REVB)/stamps
 REVB_SDC := $(REVB)/func.sdc
 REVB_CONFIG := signoff/ebla_xmc_revb.toml
 REVB_ENV := BUILD_DIR=$(REVB) START_DIR=$(B) VIEWS_DIR=$(VIEWS) SDC_FILE=$(REVB_SDC)
+# Rev B's routing threads, its own variable, since rev A's stage records hold
+# ROUTE_THREADS and a change of it would route rev A again; the router's
+# result depends on the count, so it is fixed here
+REVB_THREADS ?= 4
 
 .PHONY: revb revb-sdc revb-handoff revb-signoff
 
@@ -26,7 +30,7 @@ $(REVB_STAMPS)/eco: $(STAMPS)/final $(REVB_SDC) FORCE
 	  -i eco/revb.tcl -i eco/changes.tcl -i eco/revb_wires.tcl -i $(ROUTE_CHECKS) $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) \
 	  -i $(REVB_SDC) -i $(STAMPS)/final \
 	  -o $(REVB)/5_revb.odb -o $(REVB)/5_revb_changes.rpt \
-	  -- env $(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb.tcl
+	  -- env $(REVB_ENV) NUM_THREADS=$(REVB_THREADS) $(OPENROAD) eco/revb.tcl
 	@grep -h '^revb\(_placed\)\?: .*\(added\|limit\)' $(REVB)/logs/6_1_revb_eco.log
 
 # Timing repair on the routed wires, extracted in a session of their own
@@ -35,8 +39,8 @@ $(REVB_STAMPS)/repair: $(REVB_STAMPS)/eco FORCE
 	  -i eco/revb_extract.tcl -i eco/revb_repair.tcl -i eco/changes.tcl -i eco/revb_wires.tcl -i $(ROUTE_CHECKS) \
 	  $(foreach f,$(SETTINGS) $(ROUTE) $(TIMING),-i $(f)) -i $(REVB_SDC) -i $(STAMPS)/final -i $(REVB_STAMPS)/eco \
 	  -o $(REVB)/5_revb_repaired.odb -o $(REVB)/5_revb_repair_changes.rpt \
-	  -- sh -c '$(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_extract.tcl && \
-	  $(REVB_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_repair.tcl'
+	  -- sh -c '$(REVB_ENV) NUM_THREADS=$(REVB_THREADS) $(OPENROAD) eco/revb_extract.tcl && \
+	  $(REVB_ENV) NUM_THREADS=$(REVB_THREADS) $(OPENROAD) eco/revb_repair.tcl'
 	@grep -h '^revb_repair\(_before\|_timed\)\?: .*\(WNS\|added\|limit\|cells\)' $(REVB)/logs/6_2_revb_repair.log
 
 $(REVB_STAMPS)/final: $(REVB_STAMPS)/repair FORCE
