@@ -728,29 +728,61 @@ set eco_split_spacing 300.0
 
 remove_fillers
 
-upsize_electrical_violators 4
-buffer_electrical_violators $eco_at_largest
-set macro_output_nets {}
-buffer_macro_outputs $eco_unfixable
-estimate_parasitics -placement
-foreach corner {slow fast typ} {
-  read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
-}
-report_stage $build_dir/5_3_eco_electrical.rpt eco_electrical
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-# Hold repair inserts delay cells next to the endpoints, on short new nets
-repair_timing -hold -hold_margin $hold_margin -verbose
-report_stage $build_dir/5_3_eco_repaired.rpt eco_repaired
-report_typical eco_repaired
-report_check_types -max_slew -max_capacitance -violators -max_count 20
-
-set route_diodes [insert_antenna_diodes $route_antenna_pins]
 set diode_pins [dict create]
 foreach key [dict keys $route_antenna_pins] {
   dict set diode_pins $key 1
 }
-puts "eco: [llength $route_diodes] diodes for the route stage's antenna pins"
+
+# Two passes. The first repairs on the route stage's extracted wires, with
+# placement estimates for its new nets, and routes; the second repairs on the
+# extraction of that route and routes its changes. After the first pass alone
+# the final stage read setup -0.344 ns at ss_100C_1v60 and hold -0.025 ns at
+# ff_n40C_1v95 (runs/023), where the repair had estimated +0.055 and +0.030.
+# The second pass extracts in a session of its own on the written database,
+# since extraction leaves wires that the router refuses (see
+# flow/eco_extract.tcl), and routes in this one.
+set eco_passes 2
+for {set eco_pass 1} {$eco_pass <= $eco_passes} {incr eco_pass} {
+set tag [expr {$eco_pass == 1 ? "eco" : "eco_pass$eco_pass"}]
+if {$eco_pass > 1} {
+  write_db $build_dir/5_3_eco_pass[expr {$eco_pass - 1}].odb
+  exec env ECO_EXTRACT_DB=$build_dir/5_3_eco_pass[expr {$eco_pass - 1}].odb ECO_EXTRACT_PREFIX=${tag} \
+    openroad -no_init -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner $build_dir/5_3_${tag}_$corner.spef
+  }
+  report_stage $build_dir/5_3_${tag}_before.rpt $tag
+  report_typical $tag
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+upsize_electrical_violators 4
+buffer_electrical_violators $eco_at_largest
+set macro_output_nets {}
+if {$eco_pass == 1} {
+  buffer_macro_outputs $eco_unfixable
+}
+estimate_parasitics -placement
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $build_dir/5_3_${tag}_$corner.spef
+}
+report_stage $build_dir/5_3_${tag}_electrical.rpt ${tag}_electrical
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# Hold repair inserts delay cells next to the endpoints, on short new nets
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_stage $build_dir/5_3_${tag}_repaired.rpt ${tag}_repaired
+report_typical ${tag}_repaired
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+if {$eco_pass == 1} {
+  set route_diodes [insert_antenna_diodes $route_antenna_pins]
+  puts "eco: [llength $route_diodes] diodes for the route stage's antenna pins"
+}
 
 # Legalize the new and resized cells around the locked rest
 set changed {}
@@ -813,7 +845,7 @@ foreach name {li1 met1 met2 met3 met4} {
 # output, which runs along the same route; a chain of new buffers takes a
 # pass for each buffer
 set copied 0
-for {set pass 1} {$pass <= 100} {incr pass} {
+for {set copy_pass 1} {$copy_pass <= 100} {incr copy_pass} {
   set progress 0
   foreach inst $changed {
     set input_net ""
@@ -996,6 +1028,18 @@ foreach inst $changed {
 foreach net $macro_output_nets {
   dict set touched [$net getName] $net
 }
+# Every net with a non-default rule is routed again too. Kept from the route
+# stage, the router reworked the wires of 143 of the 202 clock nets with the
+# trunk rule round its changes and left 113 of them open at a pin (sign-off
+# routing and parasitics, runs/023); routed afresh in the ECO's own session,
+# as the full routes of runs/018 did, they passed.
+if {$eco_pass == 1} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -1004,8 +1048,10 @@ dict for {name net} $touched {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets on changed cells routed again in detail, every other net keeps its wire"
-write_db $build_dir/5_3_eco_preroute.odb
+puts "eco: pass $eco_pass, $rerouted nets on changed cells routed again in detail, every other net keeps its wire"
+if {$eco_pass == 1} {
+  write_db $build_dir/5_3_eco_preroute.odb
+}
 check_placement -verbose
 
 # Route in detail. The router's late iterations clear the last few
@@ -1042,7 +1088,7 @@ set violations -1
 for {set round 1} {$round <= $finish_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
   set violations [route_violations $build_dir/5_3_eco_drc.rpt]
-  puts "eco: round $round, $antenna_nets nets over the antenna rule, $violations route violations"
+  puts "eco: pass $eco_pass round $round, $antenna_nets nets over the antenna rule, $violations route violations"
   if {$antenna_nets == 0 && $violations == 0} {
     break
   }
@@ -1105,6 +1151,7 @@ for {set round 1} {$round <= $finish_rounds} {incr round} {
   }
   detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
     -droute_end_iter $finish_end_iteration -verbose 1
+}
 }
 
 # Fill
