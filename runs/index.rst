@@ -465,3 +465,33 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 58 after round 1, 107 after round 2
      -
      - 022_eco_violation_rounds
+   * - ECO on the route stage's kept wires, scratch trials
+     - ECO of d1db305 and its trials (repair_antennas after the route, own diodes in a session of its own)
+     - first route clean; repair_antennas rounds left 22 in the spot west of lane 1's memory; own diodes in a separate session: DRT-0206 on 97 nets
+     - +0.055 (repair, on estimates)
+     -
+     - +0.030 (ff, repair)
+     - none (no global route)
+     - 0 after the first route, 22 after repair_antennas
+     -
+     - 023_eco_kept_wires
+   * - ECO of d1db305, adopted into the main build, final and sign-off
+     - 46efdec RTL, route stage of 4d88bf2, ECO of d1db305
+     - GDS; sign-off FAIL on 113 open clock nets (routing, lvs, parasitics, drc min area), slack
+     - -0.344
+     - -6.318
+     - -0.025
+     - none (no global route)
+     - 0
+     -
+     - 023_eco_kept_wires
+   * - ECO of two passes with every rule net routed again, adopted, final and recorded sign-off
+     - 46efdec RTL, route stage of 4d88bf2, ECO of 737f7b3
+     - GDS, recorded sign-off, SIGNOFF OPEN (electrical open, 28 checks pass)
+     - +0.020
+     - 0.000
+     - +0.031
+     - none (no global route)
+     - 0
+     -
+     - 023_eco_kept_wires

@@ -3,15 +3,15 @@ ebla_xmc,bench_cycles,13261
 ebla_xmc,bench_cycles_per_sample,16
 ebla_xmc,bench_load_end_ns,120920
 ebla_xmc,bench_load_start_ns,7031.8
-ebla_xmc,cell_area_um2,778268
+ebla_xmc,cell_area_um2,783654
 ebla_xmc,core_area_um2,4.1291e+06
 ebla_xmc,die_area_um2,4.24563e+06
 ebla_xmc,excepted_endpoints,0
 ebla_xmc,exceptions,2
-ebla_xmc,hold_slack_ns,0.01668
+ebla_xmc,hold_slack_ns,0.031017
 ebla_xmc,period_ns,12.207
-ebla_xmc,power_mw,119.714
-ebla_xmc,setup_slack_ns,0.0261
+ebla_xmc,power_mw,117.157
+ebla_xmc,setup_slack_ns,0.019512
 ebla_xmc,synth_cells,75347
 ebla_xmc,timed_endpoints,31296
-ebla_xmc,wire_length_um,4.1099e+06
+ebla_xmc,wire_length_um,4.86997e+06
