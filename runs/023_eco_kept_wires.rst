@@ -233,3 +233,47 @@ its middles (0.68 to 0.70 ns) and the inputs of the trunk's branch buffers
 (0.56 ns); the worst signal pins are the inputs of split buffers that the
 second pass added on placement estimates (``eco_split12702/A`` 0.839 ns,
 ``eco_split12710/A`` 0.759 ns). The pending row names them.
+
+Own checks on the final layout
+------------------------------
+
+Run one after the other on the main build after the sign-off run (the
+fault cases were still running when this record was written and are not
+reported here; ``make mutant-proofs`` was not run, the RTL and tests being
+unchanged since ``4d88bf2``, where it passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report``
+     - FAIL: insertion 3.684 ns and skew 0.896 ns at ss_100C_1v60 with 24
+       clock pins over the slew limit (largest 0.925 ns), 6 to 8 stages;
+       tt 2.034 ns and 0.509 ns with 4 pins over (0.619 ns); ff 1.342 ns and
+       0.330 ns, PASS; ``reg_clk`` 2.954 ns and 0.065 ns at ss
+   * - ``make scan-shift``
+     - PASS, 10 chains (765, 764 x 8 on ``clk``, 757 on ``reg_clk``) shift
+       correctly (232 s)
+   * - ``make fourstate``
+     - PASS
+   * - ``make idle-power``
+     - PASS, 11.26 mW idle against 94.75 mW at full load (11.9%, limit 15%)
+
+The clock is worse than runs/018's 3.500 ns and 0.753 ns. There every
+clock net had been routed again in the ECO's full route. Here the rule nets
+are routed again from the route stage's guides beside kept signal wires, and
+the leaf nets keep the route stage's wires.
+
+Rev B
+-----
+
+``make revb`` started after rev A's final stage, at ``REVB_THREADS`` = 4.
+Its ECO stage counted 140 added and 66 moved, 206 against 1,200::
+
+   revb_placed: 132 added, 66 moved, 0 resized, 0 removed
+   revb: 140 added, 66 moved, 0 resized, 0 removed
+   revb: added or moved 206, limit 1200
+
+Its repair, final and GDS stages and its sign-off were still running when
+this record was written.
