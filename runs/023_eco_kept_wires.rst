@@ -260,10 +260,10 @@ unchanged since ``4d88bf2``, where it passed):
    * - ``make idle-power``
      - PASS, 11.26 mW idle against 94.75 mW at full load (11.9%, limit 15%)
 
-The clock is worse than runs/018's 3.500 ns and 0.753 ns. There every
-clock net had been routed again in the ECO's full route. Here the rule nets
-are routed again from the route stage's guides beside kept signal wires, and
-the leaf nets keep the route stage's wires.
+The clock is worse than runs/018's 3.500 ns and 0.753 ns; the cause was
+not analysed. One difference is that runs/018's ECO routed every net again,
+while here the rule nets are routed again from the route stage's guides
+beside kept signal wires and the leaf nets keep the route stage's wires.
 
 Rev B
 -----
