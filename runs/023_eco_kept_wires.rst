@@ -275,5 +275,20 @@ Its ECO stage counted 140 added and 66 moved, 206 against 1,200::
    revb: 140 added, 66 moved, 0 resized, 0 removed
    revb: added or moved 206, limit 1200
 
-Its repair, final and GDS stages and its sign-off were still running when
-this record was written.
+Its repair, final and GDS stages followed (the whole target 47 minutes, to
+00:00 UTC)::
+
+   revb_repair: 0 new or resized cells
+   revb_timing: slow setup WNS 0.020 ns, hold WNS 0.268 ns
+   revb_timing: typ setup WNS 3.857 ns, hold WNS 0.102 ns
+   revb_timing: fast setup WNS 4.516 ns, hold WNS 0.031 ns
+   revb_ports: tx_input_setup at slow 2.019 ns, at u_tx.tx_data_in[10]$_DFF_P_/D
+   revb_ports: tx_input_hold at fast 0.711 ns, at u_tx.tx_data_in[27]$_DFF_P_/D
+   revb_ports: output_setup at slow 3.318 ns, at out_data[16]
+   revb_ports: output_hold at fast 0.221 ns, at out_valid
+   revb_antennas: 0 nets over the antenna ratio
+   revb_changes: added or moved 206, limit 1200
+
+The TX input and output figures are slack against rev B's own 6.1 ns and
+6.7 ns, from ``eco/revb_report.tcl``. Its sign-off run (``make revb-signoff
+SIGNOFF_FLAGS=--record``) had not ended when this record was written.
