@@ -237,10 +237,12 @@ second pass added on placement estimates (``eco_split12702/A`` 0.839 ns,
 Own checks on the final layout
 ------------------------------
 
-Run one after the other on the main build after the sign-off run (the
-fault cases were still running when this record was written and are not
-reported here; ``make mutant-proofs`` was not run, the RTL and tests being
-unchanged since ``4d88bf2``, where it passed):
+Run one after the other on the main build after the sign-off run, then
+the fault cases of the clock report, scan shift, four-state and idle-power
+checks (``make check-clock-fault``, ``check-scan-shift-fault``,
+``fourstate-fault``, ``idle-power-fault``), each of which exited 0, that is,
+each check failed on its bad input. ``make mutant-proofs`` was not run, the
+RTL and tests being unchanged since ``4d88bf2``, where it passed:
 
 .. list-table::
    :header-rows: 1
