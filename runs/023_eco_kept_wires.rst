@@ -293,4 +293,16 @@ Its repair, final and GDS stages followed (the whole target 47 minutes, to
 
 The TX input and output figures are slack against rev B's own 6.1 ns and
 6.7 ns, from ``eco/revb_report.tcl``. Its sign-off run (``make revb-signoff
-SIGNOFF_FLAGS=--record``) had not ended when this record was written.
+SIGNOFF_FLAGS=--record``, 6 jobs, 2,086 s to its drc check) says::
+
+   OPEN  electrical   15 of 19 items passed, 354 s
+   PASS  slack        36 of 36 items passed, 356 s
+   PASS  frozen       7 of 7 items passed, 471 s
+   PASS  clocks       16 of 16 items passed, 553 s
+   PASS  lvs          11 of 11 items passed, 1296 s
+   PASS  drc          3 of 3 items passed, 2086 s
+   SIGNOFF OPEN ebla_xmc-revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+``electrical`` is rev A's 30 and 6 slew pins, carried over unchanged. Rev
+B's own checks (``eco/revb_checks.sh``) were still running when this was
+written.
