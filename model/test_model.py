@@ -228,19 +228,21 @@ def test_tx_envelope_saturation():
 # Blocker extractor
 
 def test_blocker_by_hand():
-    # Frame 0, e = 1000 - 500j, phase index 32, so c = S(96) = 1447 and
-    # s = S(32) = 1447, BLK_SHIFT = 2.
+    # Frame 0, e = 1000 - 500j, u = 0, so z = e. Phase index 32, so
+    # c = S(96) = 1447 and s = S(32) = 1447, BLK_SHIFT = 2.
     #   dI = rnd(500 * 1447, 11) = floor(724524 / 2048) = 353
     #   dQ = rnd(-1500 * 1447, 11) = floor(-2169476 / 2048) = -1060
     #   acc' = (353 * 256) >>> 2 = 22592, (-1060 * 256) >>> 2 = -67840
     #   a = 88, -265
-    #   uI = rnd(353 * 1447, 11) = floor(511815 / 2048) = 249
-    #   uQ = rnd(-177 * 1447, 11) = floor(-255095 / 2048) = -125
-    #   phase' = 0x200000 + 0xFFFFFF mod 2^24 = 0x1FFFFF
-    # Frame 1, e = 0 (the output of frame 0), index 31, c = Q(33) = 1483,
-    # s = Q(31) = 1411.
-    #   acc' = 22592 + (-22592 >>> 2) = 16944, -67840 + (67840 >>> 2) = -50880
-    #   a = 66, -199
+    #   phase' = 0x200000 + 0xFFFFFF mod 2^24 = 0x1FFFFF, index 31, so the
+    #   mix-up takes c = Q(33) = 1483 and s = Q(31) = 1411
+    #   uI = rnd(88 * 1483 + 265 * 1411, 11) = floor(505443 / 2048) = 246
+    #   uQ = rnd(88 * 1411 - 265 * 1483, 11) = floor(-267803 / 2048) = -131
+    # Frame 1, e = 0 (the output of frame 0), so z = -246 + 131j, index 31.
+    #   dI = rnd(-246 * 1483 + 131 * 1411, 11) = floor(-178953 / 2048) = -88
+    #   dQ = rnd(131 * 1483 + 246 * 1411, 11) = floor(542403 / 2048) = 264
+    #   acc' = 22592 + (-22528 >>> 2) = 16960, -67840 + (67584 >>> 2) = -50944
+    #   a = 66, -199, and phase' = 0x1FFFFE is index 31 again
     #   uI = rnd(66 * 1483 + 199 * 1411, 11) = floor(379691 / 2048) = 185
     #   uQ = rnd(66 * 1411 - 199 * 1483, 11) = floor(-200967 / 2048) = -99
     model = XmcModel(lanes=3)
@@ -250,13 +252,38 @@ def test_blocker_by_hand():
 
     model.frame(0, 0, 0, cfg)
     assert model.accumulator == (22592, -67840)
-    assert model.estimate == (249, -125)
+    assert model.estimate == (246, -131)
     assert model.phase == 0x1FFFFF
 
     model.frame(0, 0, 0, cfg)
-    assert model.accumulator == (16944, -50880)
+    assert model.accumulator == (16960, -50944)
     assert model.estimate == (185, -99)
     assert model.phase == 0x1FFFFE
+
+
+def test_blocker_accumulator_saturates():
+    # acc = 2^23 - 256 and z = 32767 at phase 0 (c = 2047, s = 0), BLK_SHIFT 0:
+    #   dI = rnd(32767 * 2047, 11) = 32751, and acc + 32751 * 256 clips to 2^23 - 1
+    #   dQ = 0, so the Q accumulator keeps -2^23
+    model = XmcModel(lanes=3)
+    model.accumulator = ((1 << 23) - 256, -(1 << 23))
+    model.error = (32767, 0)
+    model.frame(0, 0, 0, Config(blk_shift=0))
+    assert model.accumulator == ((1 << 23) - 1, -(1 << 23))
+
+
+def test_lms_signs_follow_residual_less_estimate():
+    # e = 100 - 100j and u = 300 - 300j, so z = -200 + 200j: sI = -1 and sQ = +1,
+    # the opposite of the signs of e. Tap 0, o = X[1] = 40 + 0j, MU_SHIFT 0:
+    #   deltaI = sI oI + sQ oQ = -40, deltaQ = sQ oI - sI oQ = 40
+    model = XmcModel(lanes=3)
+    set_line(model, {1: (40, 0)})
+    model.error = (100, -100)
+    model.estimate = (300, -300)
+    model.cancel_previous = True
+    result = model.frame(0, 0, 0, Config(enable=1, adapt=1, mu_shift=0))
+    assert result.adapt
+    assert model.coef(0, 0) == word(-40, 40)
 
 
 def test_blocker_runs_in_bypass_and_buffer_keeps_order():
@@ -681,18 +708,21 @@ def test_first_frames_by_hand():
     # for n >= 0. With phase 0, c = 2047 and s = 0.
     # Frame 0 starts the canceller, every read is zero.
     # Frame 1: rd = 1000, e[0] = 0, TX read is t[-1] = 0.
-    # Frame 2: e[1] = 1000, d = rnd(2047000, 11) = 1000, acc' = 256000 >>> 4
-    #   = 16000, a = 62, u = rnd(62 * 2047, 11) = 62. TX read t[0].
-    # Frame 3: acc' = 16000 + (240000 >>> 4) = 31000, u = 121. W[0] = t[0],
-    #   y = rnd(32767 * 16384, 15) = 16384, env' = rnd(16384^2, 15) = 8192.
+    # Frame 2: e[1] = 1000, u = 0, so z = 1000, d = rnd(2047000, 11) = 1000,
+    #   acc' = 256000 >>> 4 = 16000, a = 62, u = rnd(62 * 2047, 11) = 62.
+    #   TX read t[0].
+    # Frame 3: z = 1000 - 62 = 938, d = 938, acc' = 16000 + (240128 >>> 4)
+    #   = 31008, u = 121. W[0] = t[0], y = rnd(32767 * 16384, 15) = 16384,
+    #   env' = rnd(16384^2, 15) = 8192.
     # Frame 4: b = u(2) = 62, env = 8192, x_next = rnd(62 * 8192, 16) = 8.
-    #   acc' = 31000 + (225000 >>> 4) = 45062, u = 176.
+    #   z = 879, d = 879, acc' = 31008 + (225024 >>> 4) = 45072, u = 176.
     # Frame 5: X[0] = 8, f = 16384 * 8, est = rnd(131072, 15) = 4, out = 996.
     #   b = 121, x_next = rnd(121 * 8192, 16) = 15. The update operand X[1]
     #   is still zero.
     # Frame 6: X = {15, 8}, f = 16384 * 15, est = rnd(245760, 15) = 8,
-    #   out = 992. e[5] = 996 gives s = +1 +1j, tap 0 operand X[1] = 8,
-    #   delta = rnd(8, 2) + j rnd(8, 2) = 2 + 2j, so word 0 = 16386 + 2j.
+    #   out = 992. z = e[5] - u(5) = 996 - 227 gives s = +1 +1j, tap 0
+    #   operand X[1] = 8, delta = rnd(8, 2) + j rnd(8, 2) = 2 + 2j, so
+    #   word 0 = 16386 + 2j.
     #   b = 176, x_next = rnd(176 * 8192, 16) = 22.
     model = XmcModel(lanes=4)
     model.window_write(0, 0, word(16384, 0))
@@ -703,7 +733,7 @@ def test_first_frames_by_hand():
         results.append(model.frame(word(1000, 0), 0, tx_prev, cfg))
         tx_prev = word(16384, 0)
         if n == 4:
-            assert model.accumulator == (45062, 0)
+            assert model.accumulator == (45072, 0)
             assert model.estimate == (176, 0)
 
     assert [r.n for r in results] == list(range(7))

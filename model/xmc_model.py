@@ -298,31 +298,40 @@ class XmcModel:
         # RX delay
         rd_i, rd_q = split(self.rx_memory.run(rx_delay, rx))
 
-        # Blocker extractor on the previous residual
+        # Blocker extractor on the previous residual, less its own estimate
         b_i, b_q = split(self.blocker_memory.run(blk_delay, join(*self.estimate)))
         e_i, e_q = self.error
+        u_i, u_q = self.estimate
+        z_i = sat(e_i - u_i, 16)
+        z_q = sat(e_q - u_q, 16)
         index = (self.phase >> 16) & 0xFF
         cosine = sine((index + 64) & 0xFF)
         sine_value = sine(index)
-        d_i = sat(rnd(e_i * cosine + e_q * sine_value, 11), 16)
-        d_q = sat(rnd(e_q * cosine - e_i * sine_value, 11), 16)
+        d_i = sat(rnd(z_i * cosine + z_q * sine_value, 11), 16)
+        d_q = sat(rnd(z_q * cosine - z_i * sine_value, 11), 16)
+        blk_shift = cfg.blk_shift & 0xF
         acc_i, acc_q = self.accumulator
-        acc_i += ((d_i << 8) - acc_i) >> (cfg.blk_shift & 0xF)
-        acc_q += ((d_q << 8) - acc_q) >> (cfg.blk_shift & 0xF)
+        acc_i = sat(acc_i + ((d_i << 8) >> blk_shift), 24)
+        acc_q = sat(acc_q + ((d_q << 8) >> blk_shift), 24)
         self.accumulator = (acc_i, acc_q)
+
+        # Mix up at the next phase, the estimate of the next residual
+        self.phase = (self.phase + (cfg.nco_freq & 0xFFFFFF)) & 0xFFFFFF
+        index = (self.phase >> 16) & 0xFF
+        cosine = sine((index + 64) & 0xFF)
+        sine_value = sine(index)
         a_i = acc_i >> 8
         a_q = acc_q >> 8
         self.estimate = (
             sat(rnd(a_i * cosine - a_q * sine_value, 11), 16),
             sat(rnd(a_i * sine_value + a_q * cosine, 11), 16),
         )
-        self.phase = (self.phase + (cfg.nco_freq & 0xFFFFFF)) & 0xFFFFFF
 
         est_i = est_q = 0
         env_used = self.env
         if cancel:
             est_i, est_q, env_used = self._cancel_frame(
-                start, adapt, bank, tx_prev, tx_delay, (b_i, b_q), cfg)
+                start, adapt, bank, tx_prev, tx_delay, (b_i, b_q), (z_i, z_q), cfg)
 
         # Subtractor
         out_i = sat(rd_i - est_i, 16)
@@ -346,7 +355,7 @@ class XmcModel:
             env=env_used,
         )
 
-    def _cancel_frame(self, start, adapt, bank, tx_prev, tx_delay, blocker, cfg):
+    def _cancel_frame(self, start, adapt, bank, tx_prev, tx_delay, blocker, residual, cfg):
         # Clear at the start of the canceller, otherwise shift window and line
         if start:
             self.window = [(0, 0)] * TAPS_PER_LANE
@@ -385,8 +394,8 @@ class XmcModel:
         line_i = self.line_i
         line_q = self.line_q
         mu_shift = cfg.mu_shift & 0xF
-        s_i = sgn(self.error[0])
-        s_q = sgn(self.error[1])
+        s_i = sgn(residual[0])
+        s_q = sgn(residual[1])
         base = TAPS_PER_LANE * bank
         f_i = f_q = 0
         for lane in range(self.lanes):

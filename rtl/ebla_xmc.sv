@@ -123,6 +123,8 @@ module ebla_xmc #(
   logic                   tx_double;
   logic [15:0]            env;
   logic [31:0]            blocker;
+  logic [31:0]            estimate;
+  logic [1:0]             residual_sign;
   logic [LANES-1:0][23:0] filter_operand;
   logic [LANES-1:0][23:0] update_operand;
   logic [LANES-1:0][65:0] lane_sum;
@@ -303,8 +305,14 @@ module ebla_xmc #(
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
     .error       (error),
-    .blocker     (blocker)
+    .blocker     (blocker),
+    .estimate    (estimate)
   );
+
+  // Steer the LMS by the residual less the blocker estimate. The lanes copy
+  // the signs at frame cycle 8, while both registers hold.
+  assign residual_sign = {$signed(error[31:16]) < $signed(estimate[31:16]),
+                          $signed(error[15:0]) < $signed(estimate[15:0])};
 
   // Reference former
   logic ref_clk;
@@ -357,7 +365,7 @@ module ebla_xmc #(
       .adapt          (adapt),
       .bank           (bank),
       .mu_shift       (mu_shift),
-      .error_sign     ({error[31], error[15]}),
+      .error_sign     (residual_sign),
       .error_load     (out_valid),
       .error_tag      (error_tag),
       .filter_operand (filter_operand[lane]),

@@ -11,7 +11,8 @@ module xmc_blocker (
   input  logic [3:0]  blk_shift,
   input  logic [23:0] nco_freq,
   input  logic [31:0] error,
-  output logic [31:0] blocker
+  output logic [31:0] blocker,
+  output logic [31:0] estimate
 );
 
   // Products are reduced in carry-save form and resolved by prefix adders,
@@ -38,14 +39,12 @@ module xmc_blocker (
   logic read_cycle;
   logic capture_cycle;
   logic write_cycle;
-  logic cosine_cycle;
-  logic sine_cycle;
+  logic advance_cycle;
 
   assign read_cycle = frame_busy && frame_cycle == 4'd0;
   assign capture_cycle = frame_busy && frame_cycle == 4'd3;
   assign write_cycle = frame_busy && frame_cycle == 4'd5;
-  assign cosine_cycle = frame_busy && frame_cycle == 4'd4;
-  assign sine_cycle = frame_busy && frame_cycle == 4'd6;
+  assign advance_cycle = frame_busy && frame_cycle == 4'd6;
 
   // Registers that load once or twice a frame run on frame_clk, gated below
   logic frame_clk;
@@ -58,7 +57,6 @@ module xmc_blocker (
   logic        mem_en;
   logic [7:0]  mem_addr;
   logic [31:0] mem_rdata;
-  logic [31:0] estimate;
 
   assign read_wanted = fill >= {blk_delay == 8'd0, blk_delay};
   assign mem_en = (read_cycle && read_wanted) || write_cycle;
@@ -179,8 +177,12 @@ module xmc_blocker (
     endcase
   end
 
-  // Look up cosine, then sine, through one table
+  // Look up cosine, then sine, through one table, at the advanced phase.
+  // Each pair serves the mix-up of this frame and the mix-down of the next,
+  // so the reset loads the pair of phase zero.
   logic [23:0]        phase;
+  logic               lookup_cosine;
+  logic               lookup_sine;
   logic [7:0]         lo_index;
   logic signed [11:0] quarter_value;
   logic signed [11:0] lo_value;
@@ -189,19 +191,25 @@ module xmc_blocker (
   logic signed [11:0] sine;
   logic signed [11:0] negative_sine;
 
-  assign lo_index = {phase[23:22] + {1'b0, cosine_cycle}, phase[21:16]};
+  assign lo_index = {phase[23:22] + {1'b0, lookup_cosine}, phase[21:16]};
   assign quarter_index = lo_index[6] ? 7'd64 - {1'b0, lo_index[5:0]} : {1'b0, lo_index[5:0]};
   assign quarter_value = {1'b0, quarter_sine};
   assign lo_value = lo_index[7] ? -quarter_value : quarter_value;
   assign lo_negated = lo_index[7] ? quarter_value : -quarter_value;
 
   always_ff @(posedge frame_clk) begin
-    if (cosine_cycle) begin
-      cosine <= lo_value;
-    end
-    if (sine_cycle) begin
-      sine <= lo_value;
-      negative_sine <= lo_negated;
+    if (core_rst) begin
+      cosine <= 12'sd2047;
+      sine <= 12'sd0;
+      negative_sine <= 12'sd0;
+    end else begin
+      if (lookup_cosine) begin
+        cosine <= lo_value;
+      end
+      if (lookup_sine) begin
+        sine <= lo_value;
+        negative_sine <= lo_negated;
+      end
     end
   end
 
@@ -220,7 +228,7 @@ module xmc_blocker (
   always_ff @(posedge frame_clk) begin
     if (core_rst) begin
       phase <= 24'd0;
-    end else if (sine_cycle) begin
+    end else if (advance_cycle) begin
       phase <= phase_next;
     end
   end
@@ -229,11 +237,14 @@ module xmc_blocker (
   logic       step_run;
   logic [3:0] step;
 
+  assign lookup_cosine = step_run && step == 4'd4;
+  assign lookup_sine = step_run && step == 4'd5;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       step_run <= 1'b0;
       step <= 4'd0;
-    end else if (sine_cycle) begin
+    end else if (advance_cycle) begin
       step_run <= 1'b1;
       step <= 4'd0;
     end else if (step_run) begin
@@ -246,7 +257,7 @@ module xmc_blocker (
 
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(sine_cycle && step_run)) else $error("blocker steps of two frames overlap");
+      assert (!(advance_cycle && step_run)) else $error("blocker steps of two frames overlap");
     end
   end
 
@@ -254,8 +265,9 @@ module xmc_blocker (
   logic step_load;
   logic frame_clock_en;
 
-  assign step_load = step_run && (step == 4'd3 || step == 4'd5 || step == 4'd6 || step == 4'd10 || step == 4'd12);
-  assign frame_clock_en = core_rst || capture_cycle || cosine_cycle || sine_cycle || step_load;
+  assign step_load = step_run && (step == 4'd3 || step == 4'd4 || step == 4'd5 || step == 4'd6 || step == 4'd10 ||
+                                   step == 4'd12);
+  assign frame_clock_en = core_rst || capture_cycle || advance_cycle || step_load;
 
   xmc_clock_gate u_cg_frame (
     .clk         (clk),
@@ -263,6 +275,21 @@ module xmc_blocker (
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
+
+  // Take the estimate of this residual out, saturated
+  function automatic logic [15:0] residual_part(input logic [15:0] error_part, input logic [15:0] estimate_part);
+    logic [16:0] difference;
+    difference = {error_part[15], error_part} - {estimate_part[15], estimate_part};
+    if (difference[16] != difference[15]) begin
+      residual_part = difference[16] ? 16'h8000 : 16'h7fff;
+    end else begin
+      residual_part = difference[15:0];
+    end
+  endfunction
+
+  logic [31:0] residual;
+
+  assign residual = {residual_part(error[31:16], estimate[31:16]), residual_part(error[15:0], estimate[15:0])};
 
   // Select operands of the shared multiplier. A subtracted product takes the
   // negated sine, which cannot overflow because the table stops at 2047.
@@ -283,10 +310,10 @@ module xmc_blocker (
   always_ff @(posedge clk) begin
     operand_first <= step == 4'd0 || step == 4'd2 || step == 4'd7 || step == 4'd9;
     case (step)
-      4'd0: mix_operand <= error[31:16];
-      4'd1: mix_operand <= error[15:0];
-      4'd2: mix_operand <= error[15:0];
-      4'd3: mix_operand <= error[31:16];
+      4'd0: mix_operand <= residual[31:16];
+      4'd1: mix_operand <= residual[15:0];
+      4'd2: mix_operand <= residual[15:0];
+      4'd3: mix_operand <= residual[31:16];
       4'd7: mix_operand <= acc[1][23:8];
       4'd8: mix_operand <= acc[0][23:8];
       4'd9: mix_operand <= acc[1][23:8];
@@ -369,12 +396,10 @@ module xmc_blocker (
 
   // Decode BLK_SHIFT ahead of the loop
   logic [15:0] shift_select;
-  logic [14:0] low_mask;
 
   always_ff @(posedge frame_clk) begin
-    if (sine_cycle) begin
+    if (advance_cycle) begin
       shift_select <= 16'd1 << blk_shift;
-      low_mask <= 15'((16'd1 << blk_shift) - 16'd1);
     end
   end
 
@@ -386,45 +411,28 @@ module xmc_blocker (
     end
   endfunction
 
-  // One-pole update. acc + ((D - acc) >>> k) is formed as
-  // acc + (D >>> k) + ~(acc >>> k) + carry, where carry is 1 when the low k
-  // bits of D are at least those of acc. The two are equal for every input,
-  // and the second leaves one carry chain in the one-cycle loop.
+  // Integrate the mixed-down residual, saturated to 24 bits
   logic [1:0][23:0] acc_next;
 
   for (genvar part = 0; part < 2; part++) begin : g_loop
-    logic [23:0]      target;
-    logic [23:0]      target_shifted;
-    logic [23:0]      acc_shifted;
-    logic             low_carry;
-    logic [2:0][23:0] loop_rows;
-    logic [23:0]      loop_sum;
-    logic [23:0]      loop_carry;
+    logic [23:0] target_shifted;
+    logic [23:0] loop_sum;
+    logic        overflow;
 
-    assign target = {mixed[part], 8'd0};
-    assign target_shifted = shift_right(target, shift_select);
-    assign acc_shifted = ~shift_right(acc[part], shift_select);
-    assign low_carry = (target[14:0] & low_mask) >= (acc[part][14:0] & low_mask);
-    assign loop_rows = {acc_shifted, target_shifted, acc[part]};
-
-    xmc_compressor #(
-      .WIDTH (24),
-      .COUNT (3)
-    ) u_loop_tree (
-      .operands (loop_rows),
-      .sum      (loop_sum),
-      .carry    (loop_carry)
-    );
+    assign target_shifted = shift_right({mixed[part], 8'd0}, shift_select);
 
     xmc_adder #(
       .WIDTH       (24),
       .KOGGE_STONE (1'b1)
     ) u_loop_adder (
-      .a        (loop_sum),
-      .b        (loop_carry),
-      .carry_in (low_carry),
-      .sum      (acc_next[part])
+      .a        (acc[part]),
+      .b        (target_shifted),
+      .carry_in (1'b0),
+      .sum      (loop_sum)
     );
+
+    assign overflow = acc[part][23] == target_shifted[23] && loop_sum[23] != acc[part][23];
+    assign acc_next[part] = overflow ? {acc[part][23], {23{!acc[part][23]}}} : loop_sum;
   end
 
   // Update the accumulators, one cycle from register to register
@@ -436,7 +444,7 @@ module xmc_blocker (
     end
   end
 
-  // Hold the mixed-up estimate for the next frame's write
+  // Hold the mixed-up estimate for the next frame's residual and write
   always_ff @(posedge frame_clk) begin
     if (core_rst) begin
       estimate <= 32'd0;
