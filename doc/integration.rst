@@ -10,17 +10,17 @@ has the TX stream pins on the north edge. Rev B moves the 33 TX stream pins
 made by a script on rev A's routed database that keeps every other pin, the
 SRAMs and the clock tree where they are.
 
-**Neither revision is signed off.** The best rev A layout of the current
-flow is the final layout of runs/018, whose full sign-off run (runs/019, on
-the layout with its ECO split nets renamed) fails on signal slew and on the
-distance of some cells to a tap, and whose clock misses its insertion and
-skew limits at the slow corner. The committed flow's ECO has changed since
-that layout was made, and its latest run did not finish (runs/021). Rev B's
-script has been run stage by stage on the runs/018 layout in a scratch
-folder and signed off there (runs/021): it fails on the same slew and tap
-misses as rev A's layout, and passes every other check. Each
-figure below names the run that made it, and you must take the final figures
-from the closing run of each revision.
+**Neither revision is signed off.** The layout handed off is the final layout
+of runs/023 (RTL of ``46efdec``) as rev A, and rev B made from it by
+``make revb``. The recorded sign-off run of each revision says SIGNOFF OPEN.
+Every check that applies passes except ``electrical``, which finds 30 pins
+over the 0.5 ns slew limit at ss_100C_1v60 (worst 0.925 ns) and 6 at
+tt_025C_1v80 in both modes, most of them on clock nets. Rev B carries rev A's
+slew misses over unchanged. Both revisions meet setup and hold at every corner
+in both modes, with a worst setup slack of +0.020 ns at ss_100C_1v60 and a
+worst hold slack of +0.031 ns at ff_n40C_1v95. The clock tree misses the
+specification's insertion and skew limits at the slow corner (`Clocks`_). The
+figures below are of that layout unless they name another run.
 
 Outline and layers
 ------------------
@@ -211,14 +211,9 @@ The specification limits the insertion delay from a clock port to any sink to
 late derate. The clock report counts from the edge at the port and includes
 the delay of the SDC's buf_4 port driver.
 
-The figures below are of the final layout of runs/018 (route and ECO stages
-of ``4d88bf2``), measured by ``make clock-report`` on its extraction
-(runs/018, and again in runs/019 on the same layout with its split nets
-renamed). That layout is the best of the current flow, but it is not signed
-off and not what the committed flow builds now (its ECO has since changed),
-so these are the figures of a candidate, not of the block you will receive.
-Rev B keeps rev A's tree unchanged, so the tree that closes rev A is also
-rev B's.
+The figures below were measured by ``make clock-report`` on the extraction of
+rev A's final layout. Rev B keeps rev A's tree unchanged (sign-off
+``frozen``), but its own clock report on this layout has not been recorded.
 
 .. list-table::
    :header-rows: 1
@@ -229,37 +224,37 @@ rev B's.
      - Skew, both clocks
      - Clock pins over 0.5 ns of slew
    * - ss_100C_1v60
-     - 3.500 ns, **over 3.5 ns by less than 1 ps**
-     - 2.962 ns
-     - 0.753 ns, **over 0.7 ns**
-     - 24 (largest 0.594 ns)
+     - 3.684 ns, **over 3.5 ns**
+     - 2.954 ns
+     - 0.896 ns, **over 0.7 ns**
+     - 24 (largest 0.925 ns)
    * - tt_025C_1v80
-     - 1.929 ns
-     - 1.649 ns
-     - 0.423 ns
-     - 0 (largest 0.374 ns)
+     - 2.034 ns
+     - not recorded
+     - 0.509 ns
+     - 4 (largest 0.619 ns)
    * - ff_n40C_1v95
-     - 1.275 ns
-     - 1.100 ns
-     - 0.274 ns
-     - 0 (largest 0.270 ns)
+     - 1.342 ns
+     - not recorded
+     - 0.330 ns
+     - 0
 
 The tree has 6 to 8 stages from a clock port to a sink. The sign-off
-``clocks`` check passes on this layout: clock-pin edges at most 120.7 ps at
-tt_025C_1v80 and the port registers of ``clk`` within 0.353 ns of the mean
-arrival at ss_100C_1v60 (runs/018). Use the figures of the closing run for
-your clock balancing.
+``clocks`` check passes on both revisions (16 of 16 items), so the slew at
+the sinks' clock pins is within 150 ps at tt_025C_1v80 and the port
+registers are within 0.5 ns of the mean arrival. It prints no figures for a
+pass.
 
 Port timing
 -----------
 
 Every input goes to a flop with no logic ahead of it, except the AXI valid and
-ready inputs, which the register block's state machine reads directly
-(interface description, Ports). The SDC gives the time that the chip may
-take, as input and output delays. They count from the mean arrival of the
-clock at the block's registers (the SDC takes a register clock pin at the
-mean arrival as reference pin), not from the clock port. Minimum delays are
-0 ns throughout.
+ready inputs and bits 15:10 of ``s_axil_awaddr`` and ``s_axil_araddr``, which
+the register block's state machine reads directly (interface description,
+Ports). The SDC gives the time that the chip may take, as input and output
+delays. They count from the mean arrival of the clock at the block's registers
+(the SDC takes a register clock pin at the mean arrival as reference pin), not
+from the clock port. Minimum delays are 0 ns throughout.
 
 .. list-table::
    :header-rows: 1
@@ -296,18 +291,14 @@ mean arrival as reference pin), not from the clock port. Minimum delays are
 In scan shift mode every port has 10 ns. The block was timed with a buf_4
 driving each input and 20 fF on each output.
 
-With rev B's constraints, runs/014 read +2.638 ns of TX input setup at
-ss_100C_1v60, +0.516 ns of TX input hold at ff_n40C_1v95, +3.619 ns of output
-setup and +0.265 ns of output hold, extracted, on rev A's layout of the
-runs/011 flow. On the runs/018 layout, with rev B's current script run stage by
-stage in a scratch folder (runs/020, and again in runs/021 with the same figures), the TX paths run 1.1 to 1.3 mm to the
-TX input registers through four buf_8 repeaters each and read +2.063 ns of
-TX input setup, +0.694 ns of TX input hold, +3.240 ns of output setup and
-+0.233 ns of output hold, and every other path reads as on rev A's layout
-(setup +0.034 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95). The sign-off command judges rev B's ports against rev A's
-entries of the locked limits, because those come first in its configuration.
-Rev B's 6.1 and 6.7 ns are held instead by the report script of the rev B
-final stage, which stops when the SDC gives any TX input or stream output less.
+Against its own 6.1 and 6.7 ns, rev B reads +2.019 ns of TX input setup at
+ss_100C_1v60, +0.711 ns of TX input hold at ff_n40C_1v95, +3.318 ns of output
+setup and +0.221 ns of output hold, extracted, and its worst setup and hold
+elsewhere are rev A's. The sign-off command judges rev B's ports against rev
+A's entries of the locked limits, because those come first in its
+configuration. Rev B's 6.1 and 6.7 ns are held instead by the report script of
+the rev B final stage, which stops when the SDC gives any TX input or stream
+output less.
 
 Resets
 ------
@@ -367,31 +358,30 @@ databases of runs/014 and are the same in both revisions.
      - 33.80 and 1557.00
      - 54.4 um
 
-The static IR drop of the runs/018 layout was 1.10 mV (0.06%) on VPWR and
-0.99 mV (0.05%) on VGND at tt_025C_1v80 (sign-off ``ir``, runs/019; the same
-figures as runs/011), against the specification's 3% of each rail.
-That analysis fed each net at every met5 strap, as if the chip grid held
-every strap at the supply voltage. The drop of your own grid comes on top.
-The specification gave the whole 3% to this level, so no share was kept for
-the chip grid, and your budget must cover the sum of your grid's drop and the
-block's. The analysis is static and leaves out dynamic drop and current
-density in the straps. Neither has been measured.
+The sign-off ``ir`` check passes on both revisions, against the
+specification's 3% of each rail, but its figures for this layout were not
+recorded. On the runs/018 layout it read 1.10 mV (0.06%) of static drop on
+VPWR and 0.99 mV (0.05%) on VGND at tt_025C_1v80 (runs/019). The analysis fed
+each net at every met5 strap, as if the chip grid held every strap at the
+supply voltage. The drop of your own grid comes on top. The specification gave
+the whole 3% to this level, so no share was kept for the chip grid, and your
+budget must cover the sum of your grid's drop and the block's. The analysis is
+static and leaves out dynamic drop and current density in the straps. Neither
+has been measured.
 
 Power and estimates
 -------------------
 
-The sign-off power check of the runs/018 layout gave 116.94 mW at
-tt_025C_1v80 on the sustained workload at the 12.207 ns clock (runs/019;
-119.7 mW on the runs/011 flow), and the IR analysis ran at that power.
-Sign-off adds the specification's assumed 5 mW for each SRAM (30 mW for the
-six) in both checks. The real SRAM power has not been measured.
+The sign-off power check gave 117.16 mW for rev A and 117.21 mW for rev B at
+tt_025C_1v80 on the sustained workload at the 12.207 ns clock (recorded
+sign-off runs, runs/023), and the IR analysis ran at that power. Sign-off adds
+the specification's assumed 5 mW for each SRAM (30 mW for the six) in both
+checks. The real SRAM power has not been measured.
 
-In bypass the standard cells of the runs/018 layout drew 11.10 mW against
-94.44 mW at full load (11.8%, limit 15%) at tt_025C_1v80 on the typical SPEF,
-with the command of ``make idle-power`` (runs/019). The SRAMs are left out of
-that ratio. Rev B's standard cells drew 11.16 mW against 94.51 mW (11.8%)
-with the same command on its own final netlist and typical SPEF, made from
-the runs/018 layout (runs/021).
+In bypass rev A's standard cells drew 11.26 mW against 94.75 mW at full load
+(11.9%, limit 15%) at tt_025C_1v80 on the typical SPEF (``make idle-power``).
+The SRAMs are left out of that ratio. Rev B's idle power on this layout has
+not been recorded.
 
 The SRAMs have typical views only (TT_1p8V_25C). The block is timed at every
 corner with those views, and the SDC derates their cell delays by 10% in each
@@ -502,31 +492,20 @@ because the router's result depends on its thread count. Keep that value to
 reproduce a layout. Rev A's stages took about two and a half hours in
 runs/011, and the views, sign-off and own checks about 41 minutes more.
 
-Rev B may add or move at most 1,200 instances of rev A's layout. In runs/014
-it added 379 (33 repeaters and 346 antenna diodes) and moved 66 (the 33 TX
-port buffers and the hold delay cells ahead of them), 445 in all, on rev A's
-layout of the runs/011 flow. On the runs/018 layout its current script
-added 137 (132 repeaters, 4 diodes and 1 hold delay cell) and moved 66, 203
-in all (runs/020).
+Rev B may add or move at most 1,200 instances of rev A's layout. On the
+layout handed off it added 140 and moved 66, 206 in all.
 
 Open
 ----
 
-- The block you will receive is not yet built. The best rev A layout of the
-  current flow (runs/018) fails sign-off on signal slew (484 pins over the
-  0.5 ns limit at ss_100C_1v60, five lane 1 memory outputs over their
-  capacitance limit) and on the distance of 100 cells to a tap (taps that
-  its ECO had moved), and the committed flow's ECO has changed since it was
-  made; its latest run did not converge in detailed routing and was stopped
-  (runs/021).
-- Its clock tree misses the specification's insertion (3.500 ns, by less than
-  1 ps) and skew (0.753 ns) limits at the slow corner, with 24 clock pins over
-  the slew limit there.
-- Rev B has been run stage by stage on the runs/018 layout (203 instances
-  added or moved, no route or antenna violation, timing as rev A's), with
-  its GDS, views, sign-off run and own checks (runs/021). Its sign-off run
-  fails only on rev A's slew and tap misses, which it carries over
-  unchanged. It has not run on a rev A layout of the current flow.
+- Slew at ss_100C_1v60 and tt_025C_1v80, in both revisions. Most of the
+  pins over the limit are clock pins, and the worst signal pins (0.839 ns)
+  are inputs of buffers that the ECO added to split over-limit nets.
+- The clock tree's insertion and skew at the slow corner (`Clocks`_).
+- The layout was not built from a clean checkout. Its ECO stage was adopted
+  from a run of the same scripts in a scratch folder.
+- Rev B's own checks (clock report, scan shift, four-state simulation and
+  idle power) have not been recorded on this layout.
 - SRAM timing at the slow and fast corners and SRAM power are estimates.
 - The IR drop leaves out the chip grid, dynamic drop and current density.
 - No hand-off view has been checked in a chip-level tool.

@@ -9,9 +9,12 @@ Ports
 -----
 
 Every input goes to a flop with no logic ahead of it, and every output comes
-from a flop. The AXI valid and ready inputs are the exception: the register
-block's state machine reads them directly, because ``BVALID`` and ``RVALID``
-must fall at the edge of their own handshake. Edges are clock edges of the port's own clock.
+from a flop. The exceptions are the AXI valid and ready inputs and bits 15:10
+of ``s_axil_awaddr`` and ``s_axil_araddr``, which the register block's state
+machine reads directly. It reads the valid and ready inputs because
+``BVALID`` and ``RVALID`` must fall at the edge of their own handshake, and
+the address bits to hold a window access while the core is in reset. Edges
+are clock edges of the port's own clock.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +143,11 @@ must fall at the edge of their own handshake. Edges are clock edges of the port'
 Sample streams
 --------------
 
-A received sample is taken at an edge where ``rx_valid`` and ``rst_n`` are both
-high and at least 16 edges have passed since the last one taken (since the last
-core reset, for the first). That edge is ``T_n`` of frame ``n``. A sample that
-comes sooner is dropped and sets ``STATUS.RX_EARLY``. ``agc_gain`` is sampled
+A received sample is taken at an edge where ``rx_valid`` and ``rst_n`` are
+both high and at least 16 edges have passed since the last one taken, and that
+edge is ``T_n`` of frame ``n``. The first one after a core reset may come at
+the first edge at which ``rst_n`` is sampled high. A sample that comes sooner
+than 16 edges is dropped and sets ``STATUS.RX_EARLY``. ``agc_gain`` is sampled
 with it.
 
 A TX sample is taken at every edge where ``tx_valid`` and ``rst_n`` are both
@@ -155,7 +159,8 @@ into the next frame only if it crosses that frame's ``T_n``.
 
 ``out_valid`` is high for one cycle a frame, in the cycle after edge
 ``T_n + 24``, with ``out[n]`` on ``out_data``. The latency is the same in both
-modes. ``out_data`` holds its last value between frames.
+modes. ``out_data`` holds its last value between frames and through a core
+reset.
 
 Registers
 ---------
@@ -163,8 +168,8 @@ Registers
 Addresses are byte addresses. Bits 1:0 of an address are ignored. Reserved
 bits read as zero. ``WSTRB`` selects the bytes written, in registers and in the
 coefficient window alike. An address that matches no register, and a window
-address of a lane that does not exist, completes with SLVERR, and a read there
-returns zero.
+address of a lane that does not exist, completes with SLVERR within 4
+``reg_clk`` cycles of the last handshake, and a read there returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +243,19 @@ returns zero.
      - not reset
      - word ``w = 16 bank + k`` of lane ``L``, I in 31:16, Q in 15:0
 
-``STATUS.CANCEL`` is the core's mode of the last frame, ``SWEEP`` is 1 during
-the clearing sweep, ``CORE_RESET`` is 1 while the core is in reset,
-``ADAPT_HOLD`` is 1 while a gain queue overflow holds the adaptation, and
-``LANES_BUSY`` is 1 while the lanes run or drain. ``irq`` is high while any
-sticky bit of ``STATUS`` is 1 together with its enable.
+``STATUS.CANCEL`` is the core's mode of the last frame. ``CORE_RESET`` is 1
+while the core is in reset, and ``SWEEP`` is 1 from the second core cycle of a
+core reset until the clearing sweep has ended. ``ADAPT_HOLD`` is 1 while a
+gain queue overflow holds the adaptation. ``LANES_BUSY`` is 1 in cancel mode,
+also while the stream pauses, and during the drain, and it is 0 from the third
+core cycle of a core reset until the sweep has ended. ``irq`` is high while
+any sticky bit of ``STATUS`` is 1 together with its enable.
+
+A sticky bit is set within 3 ``reg_clk`` cycles of the edge of the sample that
+causes it, a write of 1 clears it at the first ``reg_clk`` edge after the
+write's handshake, ``irq`` follows ``STATUS`` and ``IRQ_EN`` one ``reg_clk``
+cycle later, and the read-only bits are the core's state at most two core
+cycles before the first ``reg_clk`` edge after the read's address handshake.
 
 A write to ``TX_TAP`` while ``STATUS.CANCEL`` is 1 completes with SLVERR and
 has no effect, because the core reads the taps in every cancel frame. Writes to
@@ -252,13 +265,16 @@ OKAY.
 AXI4-Lite transfers
 -------------------
 
-The port serves one transfer at a time. A write needs both its address and its
-data, in either order. When a read and a write are both waiting, the write is
-served first. While the port is idle and out of reset, it raises the ready
-signals of a waiting transfer within 2 ``reg_clk`` cycles, except for a window
-access while the core is in reset. A register access gives its response within
-4 ``reg_clk`` cycles of its last handshake. ``BVALID`` and ``RVALID`` stay high until ``BREADY`` and
-``RREADY``.
+The port serves one transfer at a time, and the next transfer's first
+handshake comes at least two ``reg_clk`` edges after the previous response
+handshake. A write needs both its address and its data, in either order. It
+waits from the first cycle in which its address or its data is valid, and no
+read is served until that write has completed. While the port is idle and out
+of reset, it raises the ready signals within 2 ``reg_clk`` cycles for a write
+whose address and data are both valid, and for a read when no write waits,
+except for a window access while the core is in reset. A register access gives
+its response within 4 ``reg_clk`` cycles of its last handshake. ``BVALID`` and
+``RVALID`` stay high until ``BREADY`` and ``RREADY``.
 
 A register write is used by every frame whose ``T_n`` is at least 4 core cycles
 after the edge of its last handshake, and by no frame whose ``T_n`` is before
@@ -280,10 +296,12 @@ the core's actual state, not on ``CTRL.ENABLE``.
    * - Idle lanes
      - Performed. Read data or OKAY within 12 ``reg_clk`` cycles.
    * - Cancel mode
-     - SLVERR, no effect, read data zero.
+     - SLVERR within 4 ``reg_clk`` cycles of the last handshake, no effect,
+       read data zero.
    * - Draining after the last cancel frame
-     - Held until the drain ends, then performed. An acknowledged window write
-       is never overwritten by a coefficient update of an earlier frame.
+     - Held until the drain ends, then performed, or refused as in cancel mode
+       if a cancel frame starts first. An acknowledged window write is never
+       overwritten by a coefficient update of an earlier frame.
    * - Clearing sweep
      - Held until the sweep ends, then performed. An acknowledged window write
        is never erased by the sweep.
@@ -329,6 +347,12 @@ none of them gets a response. Ready signals are low from then on until the
 reset ends. After ``reg_rst_n`` is sampled high at edge ``R_h``, the first
 handshake can fall at edge ``R_h + 2``, and a transfer presented in the first
 cycle after ``R_h`` is served then.
+
+Frames whose ``T_n`` is at least 4 core cycles after ``R`` use the register
+defaults, and frames whose ``T_n`` is before ``R`` the old values, except for
+the TX taps. A cancel frame reads its taps one a cycle until 17 core cycles
+after its ``T_n``, and a tap that it reads 3 or more core cycles after ``R``
+reads as zero, its default.
 
 Crossings between the clocks
 ----------------------------
