@@ -34,15 +34,15 @@
       "+test=workload",
       "+test=idle",
       "+test=window",
-      "+test=gain_step",
-      "+test=gain_overflow",
+      "+test=gain_queue",
       "+test=tx_timing",
       "+test=mode_switch",
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_offsets",
       "+test=oldest_tap",
       "+test=saturation",
-      "+test=long_delays"
+      "+test=long_delays",
+      "+test=cancellation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,7 +48,7 @@ or hang, and minor where a budget or a layout detail was wrong.
      - serious
      - A four-entry queue of gain changes stamped with their frame applies each
        change when its sample leaves the RX delay.
-     - Run ``gain_step`` (RX delay 40, coupling by gain state) and ``gain_overflow``.
+     - Run ``gain_queue``, its gain step part (RX delay 40, coupling by gain state) and its overflow part.
    * - R5
      - A TX sample 4 cycles late, or a gap in the TX stream, moved the TX
        write pointer for good.
@@ -105,7 +105,7 @@ or hang, and minor where a budget or a layout detail was wrong.
      - serious
      - On overflow the newest entry is replaced by the latest gain and its
        frame, and adaptation holds until the queue is empty.
-     - Run ``gain_overflow`` (bank 5 adapted, bank 4 untouched).
+     - Run ``gain_queue``, its overflow part (bank 5 adapted, bank 4 untouched).
    * - D4
      - A window write acknowledged during the clearing sweep was erased when
        the sweep reached its word.

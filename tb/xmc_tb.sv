@@ -37,6 +37,22 @@ module xmc_tb;
   } note_t;
 
   typedef struct {
+    int at;
+    real value_i;
+    real value_q;
+    real tone_i;
+    real tone_q;
+  } clean_t;
+
+  typedef struct {
+    int at;
+    int count;
+    real power;
+    real limit_db;
+    int line;
+  } reduce_t;
+
+  typedef struct {
     int kind;
     int start;
     logic [15:0] address;
@@ -143,6 +159,8 @@ module xmc_tb;
   event_t mark_queue[$];
   event_t junk_queue[$];
   note_t note_queue[$];
+  clean_t clean_queue[$];
+  reduce_t reduce_queue[$];
   op_t op_queue[$];
 
   // Reset drivers
@@ -163,6 +181,12 @@ module xmc_tb;
   int samples_early;
   logic [31:0] last_out;
   int last_out_known;
+
+  // Residual of the measured outputs, and its projection on the blocker tone
+  int residual_count;
+  real residual_power;
+  real residual_tone_i;
+  real residual_tone_q;
 
   // Throughput window
   int mark_open;
@@ -247,6 +271,10 @@ module xmc_tb;
   // edge allowed for the handshake, the register clock cycles allowed for the response,
   // the edge by which it must be done, and the flags. both presents a write and a read
   // together, and overlap presents a write as soon as its read has been accepted.
+  // clean and reduce carry decimal fields. clean gives, for the output at its edge, the
+  // received sample without its product (I, Q) and the blocker phase (cosine, sine).
+  // reduce asks for the count of outputs measured since the last reduce, the mean power
+  // of the product in them, and the least reduction in dB.
   task automatic load_case();
     int file;
     int count;
@@ -258,8 +286,11 @@ module xmc_tb;
     string padded;
     int fields;
     logic [31:0] field [0:9];
+    real number [0:3];
     event_t item;
     note_t note;
+    clean_t clean;
+    reduce_t reduce;
     op_t entry;
 
     case_file = $sformatf("tests/cases/lanes%0d/%s/events.txt", lanes, test_name);
@@ -282,13 +313,31 @@ module xmc_tb;
       end
       padded = {line.substr(0, line.len() - 2), " 0 0 0 0 0 0 0 0 0 0 0 0"};
       count = $sscanf(padded, "%s %d", kind, at);
-      if (count == 2 && kind != "note") begin
+      if (count == 2 && kind == "clean") begin
+        count = $sscanf(padded, "%s %d %f %f %f %f", kind, at, number[0], number[1], number[2], number[3]);
+        count = count == 6 && fields == 6 ? 2 : 0;
+      end
+      else if (count == 2 && kind == "reduce") begin
+        count = $sscanf(padded, "%s %d %d %f %f", kind, at, field[0], number[0], number[1]);
+        count = count == 5 && fields == 5 && int'(field[0]) > 0 && number[0] > 0.0 ? 2 : 0;
+      end
+      else if (count == 2 && kind != "note") begin
         count = $sscanf(padded, "%s %d %h %h %h %h %d %d %d %d %d %d", kind, at,
                         field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8], field[9]);
         count = count == 12 ? 2 : 0;
       end
       if (count != 2 || fields < 2 || at <= cycle + 1) begin
         $display("ERROR: %s line %0d cannot be used: %s", case_file, line_number, line);
+        $display("BENCH FAIL bad case file");
+        stopped = 1;
+        $finish;
+        return;
+      end
+      // Require the exact field count of each fixed-size kind, so that a short line never reads as a zero mask
+      if (((kind == "rx" || kind == "out") && fields != 4) ||
+          ((kind == "tx" || kind == "irq" || kind == "mark" || kind == "junk" || kind == "rst" || kind == "regrst") &&
+           fields != 3) || (kind == "end" && fields != 2)) begin
+        $display("ERROR: %s line %0d has %0d fields: %s", case_file, line_number, fields, line);
         $display("BENCH FAIL bad case file");
         stopped = 1;
         $finish;
@@ -310,6 +359,22 @@ module xmc_tb;
         digits = $sformatf("%0d", at);
         note.text = line.substr(6 + digits.len(), line.len() - 2);
         note_queue.push_back(note);
+      end
+      else if (kind == "clean") begin
+        clean.at = at;
+        clean.value_i = number[0];
+        clean.value_q = number[1];
+        clean.tone_i = number[2];
+        clean.tone_q = number[3];
+        clean_queue.push_back(clean);
+      end
+      else if (kind == "reduce") begin
+        reduce.at = at;
+        reduce.count = int'(field[0]);
+        reduce.power = number[0];
+        reduce.limit_db = number[1];
+        reduce.line = line_number;
+        reduce_queue.push_back(reduce);
       end
       else if (kind == "end") end_edge = at;
       else if (kind == "write" || kind == "read" || kind == "both" || kind == "overlap" || kind == "poll") begin
@@ -354,6 +419,9 @@ module xmc_tb;
     end
     $display("edge %0d: loaded %s: %0d received samples, %0d outputs, %0d register operations, end at edge %0d",
              cycle, case_file, rx_queue.size(), out_queue.size(), op_queue.size(), end_edge);
+    if (reduce_queue.size() > 0) begin
+      $display("edge %0d: %0d outputs measured in %0d reduction checks", cycle, clean_queue.size(), reduce_queue.size());
+    end
     case_loaded = 1;
   endtask
 
@@ -411,6 +479,53 @@ module xmc_tb;
     end
   endtask
 
+  // Add a measured output to the residual sums, in real arithmetic
+  task automatic measure(input logic [31:0] value);
+    real residual_i;
+    real residual_q;
+
+    residual_i = real'($signed(value[31:16])) - clean_queue[0].value_i;
+    residual_q = real'($signed(value[15:0])) - clean_queue[0].value_q;
+    residual_power += residual_i * residual_i + residual_q * residual_q;
+    residual_tone_i += residual_i * clean_queue[0].tone_i + residual_q * clean_queue[0].tone_q;
+    residual_tone_q += residual_q * clean_queue[0].tone_i - residual_i * clean_queue[0].tone_q;
+    residual_count++;
+    void'(clean_queue.pop_front());
+  endtask
+
+  // Check the product left in the measured outputs, less the blocker tone that fits them best
+  task automatic check_reduction(input int edge_now);
+    real mean_power;
+    real tone_i;
+    real tone_q;
+    real left;
+    real change_db;
+
+    if (residual_count != reduce_queue[0].count) begin
+      fail($sformatf("reduction check of line %0d measured %0d outputs, expected %0d", reduce_queue[0].line,
+                     residual_count, reduce_queue[0].count));
+    end
+    else begin
+      mean_power = residual_power / real'(residual_count);
+      tone_i = residual_tone_i / real'(residual_count);
+      tone_q = residual_tone_q / real'(residual_count);
+      left = mean_power - tone_i * tone_i - tone_q * tone_q;
+      if (left < 1.0e-12) left = 1.0e-12;
+      change_db = 10.0 * $log10(left / reduce_queue[0].power);
+      $display("edge %0d: product left at %0.2f dB of its own power over %0d outputs (residual %0.1f, product %0.1f), limit -%0.2f dB",
+               edge_now, change_db, residual_count, left, reduce_queue[0].power, reduce_queue[0].limit_db);
+      if (change_db > -reduce_queue[0].limit_db) begin
+        fail($sformatf("product left at %0.2f dB of its own power, above the limit of -%0.2f dB", change_db,
+                       reduce_queue[0].limit_db));
+      end
+    end
+    residual_count = 0;
+    residual_power = 0.0;
+    residual_tone_i = 0.0;
+    residual_tone_q = 0.0;
+    void'(reduce_queue.pop_front());
+  endtask
+
   // Accepted frames and the output stream, at the edge just passed
   task automatic check_stream(input int edge_now);
     int expected;
@@ -441,6 +556,10 @@ module xmc_tb;
       fail($sformatf("expected output for edge %0d did not come", out_queue[0].at));
       void'(out_queue.pop_front());
     end
+    while (clean_queue.size() > 0 && clean_queue[0].at < edge_now) begin
+      fail($sformatf("measured output for edge %0d did not come", clean_queue[0].at));
+      void'(clean_queue.pop_front());
+    end
     if (out_valid === 1'b1) begin
       if (out_queue.size() > 0 && out_queue[0].at == edge_now) begin
         if ((out_data & out_queue[0].extra) !== (out_queue[0].value & out_queue[0].extra)) begin
@@ -448,6 +567,7 @@ module xmc_tb;
         end
         frames_checked++;
         void'(out_queue.pop_front());
+        if (clean_queue.size() > 0 && clean_queue[0].at == edge_now) measure(out_data);
       end
       else if (case_loaded) begin
         fail("an output came that the case does not expect");
@@ -475,6 +595,7 @@ module xmc_tb;
       $display("edge %0d: %s", edge_now, note_queue[0].text);
       void'(note_queue.pop_front());
     end
+    if (reduce_queue.size() > 0 && reduce_queue[0].at == edge_now) check_reduction(edge_now);
     if (mark_queue.size() > 0 && mark_queue[0].at == edge_now) begin
       if (mark_queue[0].value == 1) begin
         mark_open = 1;
@@ -758,6 +879,10 @@ module xmc_tb;
       fail($sformatf("the run ended with %0d samples, %0d outputs, %0d operations and %0d interrupt checks left",
                      rx_queue.size() + tx_queue.size(), out_queue.size(), op_queue.size() + op_active, irq_queue.size()));
     end
+    if (clean_queue.size() + reduce_queue.size() > 0 || residual_count > 0) begin
+      fail($sformatf("the run ended with %0d measured outputs and %0d reduction checks left",
+                     clean_queue.size() + residual_count, reduce_queue.size()));
+    end
     if (pending_out.size() > 0) fail("the run ended with outputs still due");
     if (writes_open + reads_open > 0) fail("the run ended with a transfer unanswered");
     $display("edge %0d: %0d frames taken, %0d outputs checked, %0d early samples, %0d register operations, %0d dropped",
@@ -797,6 +922,10 @@ module xmc_tb;
     samples_early = 0;
     last_out = 32'd0;
     last_out_known = 0;
+    residual_count = 0;
+    residual_power = 0.0;
+    residual_tone_i = 0.0;
+    residual_tone_q = 0.0;
     mark_open = 0;
     mark_first_out = 0;
     mark_last_out = 0;
