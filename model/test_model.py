@@ -234,8 +234,7 @@ def test_blocker_by_hand():
     # c = S(96) = 1447 and s = S(32) = 1447, BLK_SHIFT = 2.
     #   dI = rnd(500 * 1447, 11) = floor(724524 / 2048) = 353
     #   dQ = rnd(-1500 * 1447, 11) = floor(-2169476 / 2048) = -1060
-    #   acc' = (353 * 256) >>> 2 = 22592, (-1060 * 256) >>> 2 = -67840
-    #   a = 88, -265
+    #   acc' = 353 * 2^13, -1060 * 2^13 (15 fraction bits), a = 88, -265
     #   phase' = 0x200000 + 0xFFFFFF mod 2^24 = 0x1FFFFF, index 31, so the
     #   mix-up takes c = Q(33) = 1483 and s = Q(31) = 1411
     #   uI = rnd(88 * 1483 + 265 * 1411, 11) = floor(505443 / 2048) = 246
@@ -243,7 +242,7 @@ def test_blocker_by_hand():
     # Frame 1, e = 0 (the output of frame 0), so z = -246 + 131j, index 31.
     #   dI = rnd(-246 * 1483 + 131 * 1411, 11) = floor(-178953 / 2048) = -88
     #   dQ = rnd(131 * 1483 + 246 * 1411, 11) = floor(542403 / 2048) = 264
-    #   acc' = 22592 + (-22528 >>> 2) = 16960, -67840 + (67584 >>> 2) = -50944
+    #   acc' = (353 - 88) * 2^13 = 265 * 2^13, (-1060 + 264) * 2^13 = -796 * 2^13
     #   a = 66, -199, and phase' = 0x1FFFFE is index 31 again
     #   uI = rnd(66 * 1483 + 199 * 1411, 11) = floor(379691 / 2048) = 185
     #   uQ = rnd(66 * 1411 - 199 * 1483, 11) = floor(-200967 / 2048) = -99
@@ -253,25 +252,33 @@ def test_blocker_by_hand():
     cfg = Config(blk_shift=2, nco_freq=0xFFFFFF)
 
     model.frame(0, 0, 0, cfg)
-    assert model.accumulator == (22592, -67840)
+    assert model.accumulator == (353 << 13, -1060 << 13)
     assert model.estimate == (246, -131)
     assert model.phase == 0x1FFFFF
 
     model.frame(0, 0, 0, cfg)
-    assert model.accumulator == (16960, -50944)
+    assert model.accumulator == (265 << 13, -796 << 13)
     assert model.estimate == (185, -99)
     assert model.phase == 0x1FFFFE
 
 
 def test_blocker_accumulator_saturates():
-    # acc = 2^23 - 256 and z = 32767 at phase 0 (c = 2047, s = 0), BLK_SHIFT 0:
-    #   dI = rnd(32767 * 2047, 11) = 32751, and acc + 32751 * 256 clips to 2^23 - 1
-    #   dQ = 0, so the Q accumulator keeps -2^23
+    # acc = 2^30 - 2^15 and z = 32767 at phase 0 (c = 2047, s = 0), BLK_SHIFT 0:
+    #   dI = rnd(32767 * 2047, 11) = 32751, and acc + 32751 * 2^15 clips to 2^30 - 1
+    #   dQ = 0, so the Q accumulator keeps -2^30
     model = XmcModel(lanes=3)
-    model.accumulator = ((1 << 23) - 256, -(1 << 23))
+    model.accumulator = ((1 << 30) - (1 << 15), -(1 << 30))
     model.error = (32767, 0)
     model.frame(0, 0, 0, Config(blk_shift=0))
-    assert model.accumulator == ((1 << 23) - 1, -(1 << 23))
+    assert model.accumulator == ((1 << 30) - 1, -(1 << 30))
+
+
+def test_blocker_accumulator_is_exact_at_long_time_constants():
+    # BLK_SHIFT 15 adds d itself, so d = 1 still moves the accumulator
+    model = XmcModel(lanes=3)
+    model.error = (1, 0)
+    model.frame(0, 0, 0, Config(blk_shift=15))
+    assert model.accumulator == (1, 0)
 
 
 def test_lms_signs_follow_residual_less_estimate():
@@ -714,7 +721,8 @@ def test_first_frames_by_hand():
     #   acc' = 256000 >>> 4 = 16000, a = 62, u = rnd(62 * 2047, 11) = 62.
     #   TX read t[0].
     # Frame 3: z = 1000 - 62 = 938, d = 938, acc' = 16000 + (240128 >>> 4)
-    #   = 31008, u = 121. W[0] = t[0], y = rnd(32767 * 16384, 15) = 16384,
+    #   = 31008, u = 121 (accumulators given with 8 fraction bits here, the
+    #   model holds 15). W[0] = t[0], y = rnd(32767 * 16384, 15) = 16384,
     #   env' = rnd(16384^2, 15) = 8192.
     # Frame 4: b = u(2) = 62, env = 8192, x_next = rnd(62 * 8192, 16) = 8.
     #   z = 879, d = 879, acc' = 31008 + (225024 >>> 4) = 45072, u = 176.
@@ -735,7 +743,7 @@ def test_first_frames_by_hand():
         results.append(model.frame(word(1000, 0), 0, tx_prev, cfg))
         tx_prev = word(16384, 0)
         if n == 4:
-            assert model.accumulator == (45072, 0)
+            assert model.accumulator == (45072 << 7, 0)
             assert model.estimate == (176, 0)
 
     assert [r.n for r in results] == list(range(7))

@@ -311,8 +311,8 @@ class XmcModel:
         d_q = sat(rnd(z_q * cosine - z_i * sine_value, 11), 16)
         blk_shift = cfg.blk_shift & 0xF
         acc_i, acc_q = self.accumulator
-        acc_i = sat(acc_i + ((d_i << 8) >> blk_shift), 24)
-        acc_q = sat(acc_q + ((d_q << 8) >> blk_shift), 24)
+        acc_i = sat(acc_i + (d_i << (15 - blk_shift)), 31)
+        acc_q = sat(acc_q + (d_q << (15 - blk_shift)), 31)
         self.accumulator = (acc_i, acc_q)
 
         # Mix up at the next phase, the estimate of the next residual
@@ -320,8 +320,8 @@ class XmcModel:
         index = (self.phase >> 16) & 0xFF
         cosine = sine((index + 64) & 0xFF)
         sine_value = sine(index)
-        a_i = acc_i >> 8
-        a_q = acc_q >> 8
+        a_i = acc_i >> 15
+        a_q = acc_q >> 15
         self.estimate = (
             sat(rnd(a_i * cosine - a_q * sine_value, 11), 16),
             sat(rnd(a_i * sine_value + a_q * cosine, 11), 16),

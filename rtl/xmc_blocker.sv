@@ -293,7 +293,7 @@ module xmc_blocker (
 
   // Select operands of the shared multiplier. A subtracted product takes the
   // negated sine, which cannot overflow because the table stops at 2047.
-  logic [1:0][23:0] acc;
+  logic [1:0][30:0] acc;
   logic [15:0]      mix_operand;
   logic [11:0]      lo_operand;
   logic             operand_first;
@@ -314,10 +314,10 @@ module xmc_blocker (
       4'd1: mix_operand <= residual[15:0];
       4'd2: mix_operand <= residual[15:0];
       4'd3: mix_operand <= residual[31:16];
-      4'd7: mix_operand <= acc[1][23:8];
-      4'd8: mix_operand <= acc[0][23:8];
-      4'd9: mix_operand <= acc[1][23:8];
-      default: mix_operand <= acc[0][23:8];
+      4'd7: mix_operand <= acc[1][30:15];
+      4'd8: mix_operand <= acc[0][30:15];
+      4'd9: mix_operand <= acc[1][30:15];
+      default: mix_operand <= acc[0][30:15];
     endcase
     case (step)
       4'd1: lo_operand <= sine;
@@ -404,25 +404,26 @@ module xmc_blocker (
   end
 
   // Shift right arithmetically through a one-hot AND-OR
-  function automatic logic [23:0] shift_right(input logic [23:0] value, input logic [15:0] select);
-    shift_right = 24'd0;
+  function automatic logic [30:0] shift_right(input logic [30:0] value, input logic [15:0] select);
+    shift_right = 31'd0;
     for (int amount = 0; amount < 16; amount++) begin
-      shift_right = shift_right | (24'(signed'(value) >>> amount) & {24{select[amount]}});
+      shift_right = shift_right | (31'(signed'(value) >>> amount) & {31{select[amount]}});
     end
   endfunction
 
-  // Integrate the mixed-down residual, saturated to 24 bits
-  logic [1:0][23:0] acc_next;
+  // Integrate the mixed-down residual, with 15 fraction bits so that every
+  // BLK_SHIFT adds d exactly, saturated to 31 bits
+  logic [1:0][30:0] acc_next;
 
   for (genvar part = 0; part < 2; part++) begin : g_loop
-    logic [23:0] target_shifted;
-    logic [23:0] loop_sum;
+    logic [30:0] target_shifted;
+    logic [30:0] loop_sum;
     logic        overflow;
 
-    assign target_shifted = shift_right({mixed[part], 8'd0}, shift_select);
+    assign target_shifted = shift_right({mixed[part], 15'd0}, shift_select);
 
     xmc_adder #(
-      .WIDTH       (24),
+      .WIDTH       (31),
       .KOGGE_STONE (1'b1)
     ) u_loop_adder (
       .a        (acc[part]),
@@ -431,8 +432,8 @@ module xmc_blocker (
       .sum      (loop_sum)
     );
 
-    assign overflow = acc[part][23] == target_shifted[23] && loop_sum[23] != acc[part][23];
-    assign acc_next[part] = overflow ? {acc[part][23], {23{!acc[part][23]}}} : loop_sum;
+    assign overflow = acc[part][30] == target_shifted[30] && loop_sum[30] != acc[part][30];
+    assign acc_next[part] = overflow ? {acc[part][30], {30{!acc[part][30]}}} : loop_sum;
   end
 
   // Update the accumulators, one cycle from register to register
