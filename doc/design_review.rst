@@ -246,3 +246,109 @@ findings are below, most severe first.
      - Rev B adds no flop. A flop that it added would join an existing leaf
        and be timed and judged in rev B's sign-off.
      - Rev B's own sign-off, not yet run.
+
+Blocker extractor and LMS
+-------------------------
+
+The LMS had taken its update signs from the whole residual, which is almost
+all blocker, and the product was never cancelled (X1). The change that
+mends it, the extractor's estimate taken out of the residual for both the
+accumulator and the signs, was reviewed in the same way against the
+requirements and the changed plan, with the cases worked numerically.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A product 30 dB below a 6000 blocker, zero coefficients, ADAPT on,
+       20,000 frames at ``MU_SHIFT`` 4 or 5: the signs of ``e[n-1]`` follow
+       the blocker, the taps learn it through the mean envelope in the
+       reference, the extractor loses it and the product ends 14 to 17 dB
+       above its own power (model, seeds 1 to 3, ``BLK_SHIFT`` 4 and 6).
+     - serious
+     - The extractor takes its estimate ``u`` out of the residual,
+       ``z = sat_16(e[n-1] - u)``, integrates ``z`` mixed down and mixes up
+       at the next phase. The LMS takes the signs of ``z``.
+     - Bench run ``cancellation``: the product ends 13.47 dB below its power
+       at LANES = 3 against the 6 dB limit, and least-squares coefficients
+       33.18 dB; the RTL and model before the change give +14.68 dB and fail.
+       Model tests on the same kind of stream.
+   * - X2
+     - Frames back to back: the lanes' copy of the signs is taken at cycle 8,
+       and the plan did not say when tap 15 is updated, so the next copy at
+       cycle 24 could meet it.
+     - minor
+     - The plan states that tap ``k`` is updated from the copy at cycle
+       ``k + 9``, so the next copy follows tap 15.
+     - The lane assertion on the error tag of every adapted write, in the
+       back-to-back runs ``workload`` and ``cancellation``.
+   * - X3
+     - ``BLK_SHIFT`` above 8 with 8 fraction bits: every ``d`` below
+       ``2^(BLK_SHIFT - 8)`` is lost, up to 127 LSB of blocker stays in ``z``
+       at ``BLK_SHIFT`` 15, and the canceller drifts.
+     - serious
+     - The accumulator has 15 fraction bits (31 bits), so the sum is exact
+       for every ``BLK_SHIFT``.
+     - Model test with ``d = 1`` at ``BLK_SHIFT`` 15. Bench run
+       ``saturation``, whose last part (a residual of 15 at ``BLK_SHIFT`` 12
+       from a core reset) puts out 4 samples that an accumulator of 8
+       fraction bits gets wrong.
+   * - X4
+     - A blocker 5 to 20 Hz off ``NCO_FREQ`` at ``BLK_SHIFT`` 10: the
+       one-pole loop lags, the lag stays in ``z``, and the taps learn it
+       (residual 440 to 1560 LSB against 17 on frequency).
+     - serious
+     - None in the design: the requirements give a one-pole accumulator, and
+       a frequency loop would be a new function. The plan gives the lag as a
+       function of the offset and ``BLK_SHIFT``, so that ``BLK_SHIFT`` is set
+       for the expected offset.
+     - Model test with the blocker 20 Hz off at ``BLK_SHIFT`` 4: the product
+       ends 12.2 dB below its power. Larger offsets are not tested.
+   * - X5
+     - A gain step, a core reset or the start of the canceller at
+       ``BLK_SHIFT`` 10: adaptation resumes while ``z`` still holds the rest
+       of the blocker step, and the coefficients move away for thousands of
+       frames.
+     - serious
+     - None in the design: a settling hold on adaptation would be a new
+       function. The plan states the trade-off, which is small where
+       ``2^BLK_SHIFT`` frames is short against the LMS's settling.
+     - Bench run ``gain_queue`` checks every output bit for bit across gain
+       steps with adaptation on, but no run measures the loss after a step.
+   * - X6
+     - A full-scale blocker on an axis needs ``a`` above 32767, so the
+       accumulator saturates and leaves about 17 LSB of blocker in ``z``.
+     - minor
+     - Stated in the plan.
+     - Model test of the accumulator's saturation; bench run ``saturation``.
+   * - X7
+     - The plan did not say when ``u`` is overwritten. With a gap between
+       frames an extractor that started on the error load would replace
+       ``u`` before the lanes copy the signs.
+     - minor
+     - The plan states that ``u`` loads at cycles 17 and 19 of its frame
+       and holds through cycle 16 of the next, gap or not.
+     - Runs ``tx_timing`` and ``mode_switch``, which pause between frames in
+       cancel mode and compare every output bit for bit.
+   * - X8
+     - The lane schedule used ``u`` for the transport cycles as well as for
+       the estimate.
+     - minor
+     - The transport is ``t``.
+     - Not applicable.
+   * - X9
+     - The plan said that the accumulator leaves the product in ``z``. The
+       product's mean lies at the blocker frequency, so the accumulator takes
+       it out, and the LMS can build the same term through the mean of the
+       reference.
+     - minor
+     - The plan states what the accumulator takes out and that the two loops
+       share that component, whose split moves slowly while the output
+       depends on the sum.
+     - Run ``cancellation`` measures the output, not the split.

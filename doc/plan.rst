@@ -22,13 +22,13 @@ Data flow
 
    tx_data -> TX delay (512x32) -> 16-sample window -> leakage model -> |y|^2 = env
                                                                               |
-   residual e -> mix down (NCO) -> one-pole accumulator -> mix up             |
-              -> blocker buffer (256x32) -> b ------------------------> b x env
+   residual e - estimate u = z -> mix down (NCO) -> one-pole accumulator      |
+              -> mix up -> u -> blocker buffer (256x32) -> b ----------> b x env
                                                                               |
                                          12-bit reference x -> delay line (flops)
                                                                               |
    rx_data -> RX delay (512x32) ----------> subtract <- sum of LANES lanes <--+
-                                               |        (16 taps each, LMS)
+                                               |        (16 taps each, LMS on sgn z)
                                                +-> out_data, residual e
 
 .. list-table:: Units
@@ -51,8 +51,8 @@ Data flow
      - 512x32
    * - Blocker extractor
      - ``xmc_blocker``
-     - Mixes the residual down with the NCO, smooths it, mixes it back up and
-       delays it
+     - Takes its own estimate out of the residual, mixes the rest down with
+       the NCO, integrates it, mixes the sum back up and delays it
      - 256x32
    * - Reference former
      - ``xmc_reference``
@@ -98,10 +98,10 @@ RTL share.
      - 24-bit unsigned
    * - Local oscillator ``lo`` (``c`` = cosine, ``s`` = sine)
      - 12-bit signed, magnitude at most 2047
-   * - Mixed-down residual ``d``
+   * - Residual less blocker ``z``, mixed-down residual ``d``
      - 16-bit signed I and Q
    * - Blocker accumulator ``acc``
-     - 24-bit signed I and Q (8 fraction bits)
+     - 31-bit signed I and Q (15 fraction bits)
    * - Blocker estimate ``u`` and buffer output ``b``
      - 16-bit signed I and Q
    * - Reference ``x``
@@ -249,25 +249,54 @@ values, which the next start clears.
 Blocker extractor (every frame)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The blocker works on ``e[n-1]``, the residual of the previous frame, held in
-the error register (zero after reset). ``phase`` is cleared by the core reset.
+The extractor works on ``e[n-1]``, the residual of the previous frame, held in
+the error register (zero after reset), less its own estimate ``u`` of the
+blocker in that residual. ``u`` is the estimate of the previous frame. The
+accumulator integrates what is left, so it settles where ``z`` holds nothing
+at the blocker frequency. That takes the blocker out of ``z``, together with
+the mean of the product (the blocker times the mean envelope), and leaves the
+varying product for the LMS. ``phase``, ``acc`` and ``u`` are cleared by the
+core reset.
 
 1. ``b =`` the blocker buffer read of this frame. The buffer then stores ``u``.
-2. Local oscillator: ``i = phase[23:16]``, ``c = S((i + 64) mod 256)`` and
+2. Residual less blocker: ``z = sat_16(e[n-1] - u)`` for I and Q.
+3. Local oscillator: ``i = phase[23:16]``, ``c = S((i + 64) mod 256)`` and
    ``s = S(i)``, where ``S`` is the sine table below.
-3. Mix down: ``dI = sat_16(rnd(eI c + eQ s, 11))`` and
-   ``dQ = sat_16(rnd(eQ c - eI s, 11))``.
-4. Accumulate, for I and Q: ``acc' = acc + (((d * 256) - acc) >>> BLK_SHIFT)``.
-   The sum always lies between ``acc`` and ``d * 256``, so it needs no
-   saturation.
-5. Mix up, with ``a = acc' >>> 8``: ``uI' = sat_16(rnd(aI c - aQ s, 11))`` and
-   ``uQ' = sat_16(rnd(aI s + aQ c, 11))``.
-6. ``phase' = (phase + NCO_FREQ) mod 2^24``.
+4. Mix down: ``dI = sat_16(rnd(zI c + zQ s, 11))`` and
+   ``dQ = sat_16(rnd(zQ c - zI s, 11))``.
+5. Accumulate, for I and Q: ``acc' = sat_31(acc + d * 2^(15 - BLK_SHIFT))``.
+   The sum is exact for every ``BLK_SHIFT``.
+6. ``phase' = (phase + NCO_FREQ) mod 2^24``, and ``c'`` and ``s'`` are the
+   oscillator of ``phase'`` as in step 3.
+7. Mix up, with ``a = acc' >>> 15``: ``uI' = sat_16(rnd(aI c' - aQ s', 11))`` and
+   ``uQ' = sat_16(rnd(aI s' + aQ c', 11))``. This is the estimate of the blocker
+   in ``e[n]``, one NCO step on from the phase at which ``e[n-1]`` was mixed
+   down.
 
 The sine table gives ``S(i)`` for ``i = 0..255`` from the quarter table
 ``Q(r) = floor(2047 sin(2 pi r / 256) + 1/2)``, ``r = 0..64``: with
 ``q = i / 64`` (integer part) and ``r = i mod 64``, ``S(i)`` is ``Q(r)``,
 ``Q(64 - r)``, ``-Q(r)`` and ``-Q(64 - r)`` for ``q`` = 0, 1, 2 and 3.
+
+The accumulator is a loop of one pole with a time constant of about
+``2^BLK_SHIFT`` frames, and the choice of ``BLK_SHIFT`` weighs the following.
+
+- A blocker that is ``f`` off ``NCO_FREQ`` turns at baseband, and the loop
+  follows it with an error of about ``2 pi f 2^BLK_SHIFT / 5.12 MHz`` of the
+  blocker, which stays in ``z`` and which the LMS takes for product. For
+  20 Hz that is 0.025 of the blocker at ``BLK_SHIFT`` 10 and 0.0016 at 6.
+- After a step of the blocker (a gain change, a core reset, the start of the
+  canceller) ``z`` holds the rest of the step for a few time constants, and
+  adaptation resumes one frame after a bank change. The LMS is hurt little
+  where ``2^BLK_SHIFT`` frames is short against its own settling (thousands of
+  frames at ``MU_SHIFT`` 3 to 5).
+- The reference carries the blocker times the mean envelope too, so the LMS
+  can build the same term that the accumulator absorbs. The two loops share
+  that one component, whose split between them moves slowly. The output
+  depends only on their sum.
+- A full-scale blocker on an axis needs ``a`` slightly above 32767 (``a`` is
+  the blocker times 2048/2047). The accumulator then saturates and leaves about
+  17 LSB of blocker in ``z``.
 
 Reference former (cancel frames)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,8 +317,9 @@ Lane ``L`` holds taps ``q = 16 L + k``, ``k = 0..15``. The coefficient of tap
 ``q`` for bank ``g`` is word ``16 g + k`` of lane ``L``'s memory.
 
 1. Filter: ``f = sum over q of w[bank[n], q] * X[q]``, exactly, over all lanes.
-2. Update, for every tap: with ``sI = sgn(e[n-1]I)`` and ``sQ = sgn(e[n-1]Q)``
-   and the update operand ``o = X[q+1]``,
+2. Update, for every tap: with ``sI = sgn(zI)`` and ``sQ = sgn(zQ)``, the
+   signs of the extractor's residual ``z`` of this frame, and the update
+   operand ``o = X[q+1]``,
 
    - ``deltaI = rnd(sI oI + sQ oQ, MU_SHIFT)``
    - ``deltaQ = rnd(sQ oI - sI oQ, MU_SHIFT)``
@@ -322,10 +352,14 @@ Lane schedule and the LMS budget
 
 In frame ``n`` lane ``L`` reads tap ``k`` through port 1 of its memory at frame
 cycle ``k``. The filter multiplies the word by ``X[q]``, and the update adds
-``delta`` from ``e[n-1]`` and ``X[q+1]`` and writes the word back through port
-0, ``D`` cycles after the read. The error ``e[n-1]`` is registered at frame
-cycle ``a`` of frame ``n`` when frames follow each other without a gap, and
-earlier when they do not.
+``delta`` from the signs of ``z`` and ``X[q+1]`` and writes the word back
+through port 0, ``D`` cycles after the read. The error ``e[n-1]`` is
+registered at frame cycle ``a`` of frame ``n`` when frames follow each other
+without a gap, and earlier when they do not. The extractor loads the estimate
+``u`` of frame ``n-1`` at cycles 17 and 19 of that frame, so it holds from
+frame cycle 3 at the latest through cycle 16 of frame ``n``, gap or not. The
+signs of ``z`` are therefore a comparison of the two registers (``zI < 0``
+exactly when ``eI < uI``), formed in the cycle in which the lanes copy them.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +379,7 @@ earlier when they do not.
 
 The last read is at cycle 15, so the error register loads at cycle
 ``15 + 8 = 23``, which is cycle ``a = 7`` of the next frame. The conditions
-below bind, with ``u = 3`` cycles for transport to the lane and the update.
+below bind, with ``t = 3`` cycles for transport to the lane and the update.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +387,7 @@ below bind, with ``u = 3`` cycles for transport to the lane and the update.
    * - Condition
      - Reason
      - With ``a = 7``, ``D = 11``
-   * - ``D >= a + u``
+   * - ``D >= a + t``
      - The write of tap 0 needs the error
      - ``11 >= 10``
    * - ``D <= 15``
@@ -363,8 +397,10 @@ below bind, with ``u = 3`` cycles for transport to the lane and the update.
      - The last coefficient write follows the error register within 22 cycles
      - 19
    * - Error hold
-     - The error register reloads every frame, so each lane copies ``e[n-1]``
-       when tap 0 is updated and keeps it for the 16 updates
+     - The error register reloads every frame, so each lane copies the signs
+       of ``z`` at frame cycle 8 and updates tap ``k`` from that copy at
+       cycle ``k + 9``. The next copy, at cycle 24, follows the update of
+       tap 15
      - holds
    * - Operand reach
      - ``X[q+1]`` is taken at the read of tap ``q``, together with ``X[q]``,
@@ -445,7 +481,7 @@ crossing, so that a command in flight is dropped and never repeated.
 
 Both resets are active low and synchronous to their own clock. ``rst_n`` resets
 the core: pipelines, pointers, fill counts, frame count, gain queue, NCO,
-accumulator and error register. It leaves the registers as they are.
+accumulator, estimate and error register. It leaves the registers as they are.
 ``reg_rst_n`` returns the registers to their defaults, which select bypass, and
 the core follows at its next frame. While ``rst_n`` is low, received and TX
 samples are dropped and no coefficient window access is accepted. While

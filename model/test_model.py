@@ -776,7 +776,7 @@ def test_long_run_speed():
 
 # Cancellation of a product 30 dB below the blocker
 
-def product_stream(seed, frames, nco_freq, lag=5):
+def product_stream(seed, frames, blocker_freq, lag=5):
     # r = B + v + 0.1 B env / 16384, env from the block's own leakage model of
     # the programmed taps, lag samples back
     rng = random.Random(seed)
@@ -788,17 +788,17 @@ def product_stream(seed, frames, nco_freq, lag=5):
     for k in range(frames):
         y = sum(h * tx[k - lag - j] for j, h in enumerate(taps) if k - lag - j >= 0) / 2048
         env = min(65535.0, abs(y) ** 2 / 32768)
-        blocker = 6000 * cmath.exp(1j * (2 * math.pi * k * nco_freq / 2 ** 24 + 0.3))
+        blocker = 6000 * cmath.exp(1j * (2 * math.pi * k * blocker_freq / 2 ** 24 + 0.3))
         clean.append(blocker + complex(rng.gauss(0, 20), rng.gauss(0, 20)))
         product.append(0.1 * blocker * env / 16384)
     return taps, tx, clean, product
 
 
-def left_in_output(outputs, clean, product, first, last, nco_freq):
+def left_in_output(outputs, clean, product, first, last, blocker_freq):
     # Power of out - (B + v) with the best-fitting blocker tone taken out,
     # against the power of the product, in dB
     residual = [outputs[k] - clean[k] for k in range(first, last)]
-    tone = [cmath.exp(2j * math.pi * k * nco_freq / 2 ** 24) for k in range(first, last)]
+    tone = [cmath.exp(2j * math.pi * k * blocker_freq / 2 ** 24) for k in range(first, last)]
     fit = sum(r * t.conjugate() for r, t in zip(residual, tone)) / len(tone)
     left = sum(abs(r - fit * t) ** 2 for r, t in zip(residual, tone))
     power = sum(abs(p) ** 2 for p in product[first:last])
@@ -809,9 +809,8 @@ def clip(value):
     return max(-32768, min(32767, round(value)))
 
 
-def test_lms_cancels_product_from_zero_taps():
-    frames, rx_delay, nco_freq = 8000, 20, 0x0C0000
-    taps, tx, clean, product = product_stream(1, frames, nco_freq)
+def run_product_stream(blocker_freq, nco_freq=0x0C0000, frames=8000, rx_delay=20):
+    taps, tx, clean, product = product_stream(1, frames, blocker_freq)
     cfg = Config(enable=1, adapt=1, tx_delay=2, rx_delay=rx_delay, blk_delay=4, blk_shift=4, nco_freq=nco_freq,
                  tx_shift=11, ref_shift=18, est_shift=13, mu_shift=3,
                  tx_taps=[word(int(h.real), int(h.imag)) for h in taps])
@@ -827,6 +826,18 @@ def test_lms_cancels_product_from_zero_taps():
 
     # out[n] carries the received sample of frame n - RX_DELAY
     aligned = outputs[rx_delay:]
-    left = left_in_output(aligned, clean, product, frames - 2000 - rx_delay, frames - rx_delay, nco_freq)
+    return left_in_output(aligned, clean, product, frames - 2000 - rx_delay, frames - rx_delay, blocker_freq)
+
+
+def test_lms_cancels_product_from_zero_taps():
+    left = run_product_stream(0x0C0000)
     print(f"product left in the output: {left:+.1f} dB")
+    assert left < -6.0
+
+
+def test_lms_cancels_with_blocker_off_nco():
+    # 20 Hz is 65.5 steps of NCO_FREQ. At BLK_SHIFT 4 the extractor lags by
+    # about 2 pi 20 16 / 5.12 MHz = 0.0004 of the blocker
+    left = run_product_stream(0x0C0000 + 65.5)
+    print(f"product left in the output, blocker 20 Hz off: {left:+.1f} dB")
     assert left < -6.0

@@ -1565,7 +1565,23 @@ def saturation_case(lanes):
         edge = edges[-1] + 2 * DRAIN
         edge = read_bank(case, edge, number, taps=(0, 1, 14, 15))
         frame_edge = edge
-    case.finish(case.axi_free + 40)
+
+    # A residual of 15 at BLK_SHIFT 12 moves the accumulator by less than its
+    # integer step each frame, so from a core reset the estimate rises only if
+    # every fraction bit is kept. The canceller then carries it into the output.
+    config = leakage_writes(LEAKAGE + [0] * 12) + [
+        (TX_DELAY, 1), (RX_DELAY, 1), (BLK_DELAY, 1), (SHIFTS, shifts(15, 4, 15, 4)),
+        (BLOCKER, 12), (NCO_FREQ, 0)]
+    edge = program(case, max(case.next_axi(), frame_edge), config)
+    case.note(edge, "core reset, then blocker shift 12 with a residual below the integer step")
+    edge = case.core_reset(edge, 8) + SWEEP_MAX + 8
+    for lane in range(lanes):
+        case.window_write(edge, lane, 16 * 6, word(32767, 0))
+        edge = case.next_axi()
+    edges = case.stream(edge + 20, 320, lambda i, g: word(15, 0), gain=6, tx=lambda i: word(20000, 0))
+    program(case, after_frame(case, edges[299]), [(CTRL, 1)])
+    edge = edges[-1] + 2 * DRAIN
+    case.finish(max(case.axi_free, edge) + 40)
     return case
 
 
