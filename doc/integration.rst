@@ -455,10 +455,8 @@ Note these points when you read the SDC in your own timing:
 ``make revb-handoff`` runs the same three sessions on rev B's final database
 and then puts rev B's functional SDC in place of rev A's copy.
 
-The views of runs/011 were written by the hand-off script of that time, which
-had no typical session. No run since has written views. ``make handoff`` in
-its present form has not been run on a routed layout, ``make revb-handoff``
-has not been run at all (runs/014), and no view has been read into a
+``make handoff`` and ``make revb-handoff`` wrote the views of the runs/023
+layout and of rev B on it (runs/023). No view has been read into a
 chip-level tool.
 
 Rebuilding
@@ -487,9 +485,9 @@ build folder stands.
      - ``make revb-handoff``, the sign-off command on rev B, the change count
        against rev A and rev B's own checks
 
-Detailed routing, the ECO and rev B's script run on ``ROUTE_THREADS`` (12)
-because the router's result depends on its thread count. Keep that value to
-reproduce a layout. Rev A's stages took about two and a half hours in
+Detailed routing and the ECO run on ``ROUTE_THREADS`` (12), and rev B's
+script on ``REVB_THREADS`` (4), because the router's result depends on its
+thread count. Keep these values to reproduce a layout. Rev A's stages took about two and a half hours in
 runs/011, and the views, sign-off and own checks about 41 minutes more.
 
 Rev B may add or move at most 1,200 instances of rev A's layout. On the
