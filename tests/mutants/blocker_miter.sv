@@ -118,6 +118,8 @@ module blocker_miter #(
   // Original and mutated unit on the same inputs
   logic [31:0] blocker_original;
   logic [31:0] blocker_mutant;
+  logic [31:0] estimate_original;
+  logic [31:0] estimate_mutant;
 
   xmc_blocker u_original (
     .clk         (clk),
@@ -130,7 +132,8 @@ module blocker_miter #(
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
     .error       (error),
-    .blocker     (blocker_original)
+    .blocker     (blocker_original),
+    .estimate    (estimate_original)
   );
 
   xmc_blocker_mutant u_mutant (
@@ -144,12 +147,14 @@ module blocker_miter #(
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
     .error       (error),
-    .blocker     (blocker_mutant)
+    .blocker     (blocker_mutant),
+    .estimate    (estimate_mutant)
   );
 
   // Compare the output in every step
   always_comb begin
     (* part = "outputs" *) assert (blocker_original == blocker_mutant);
+    (* part = "outputs" *) assert (estimate_original == estimate_mutant);
   end
 
   // Give equal sums for equal inputs
@@ -170,10 +175,6 @@ module blocker_miter #(
 
   for (genvar part = 0; part < 2; part++) begin : g_loop_tie
     always_comb begin
-      if (u_original.g_loop[part].u_loop_tree.operands == u_mutant.g_loop[part].u_loop_tree.operands) begin
-        assume (u_original.g_loop[part].u_loop_tree.sum == u_mutant.g_loop[part].u_loop_tree.sum);
-        assume (u_original.g_loop[part].u_loop_tree.carry == u_mutant.g_loop[part].u_loop_tree.carry);
-      end
       if (u_original.g_loop[part].u_loop_adder.a == u_mutant.g_loop[part].u_loop_adder.a &&
           u_original.g_loop[part].u_loop_adder.b == u_mutant.g_loop[part].u_loop_adder.b &&
           u_original.g_loop[part].u_loop_adder.carry_in == u_mutant.g_loop[part].u_loop_adder.carry_in) begin
@@ -222,7 +223,6 @@ module blocker_miter #(
     (* part = "registers" *) assert (u_original.estimate == u_mutant.estimate);
     (* part = "registers" *) assert (u_original.fill == u_mutant.fill);
     (* part = "registers" *) assert (u_original.lo_operand == u_mutant.lo_operand);
-    (* part = "registers" *) assert (u_original.low_mask == u_mutant.low_mask);
     (* part = "registers" *) assert (u_original.mix_operand == u_mutant.mix_operand);
     (* part = "registers" *) assert (u_original.mix_sum == u_mutant.mix_sum);
     (* part = "registers" *) assert (u_original.mixed == u_mutant.mixed);

@@ -16,6 +16,8 @@ module blocker_start_miter (
   // Original and mutated unit on the same free inputs
   logic [31:0] blocker_original;
   logic [31:0] blocker_mutant;
+  logic [31:0] estimate_original;
+  logic [31:0] estimate_mutant;
 
   xmc_blocker u_original (
     .clk         (clk),
@@ -28,7 +30,8 @@ module blocker_start_miter (
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
     .error       (error),
-    .blocker     (blocker_original)
+    .blocker     (blocker_original),
+    .estimate    (estimate_original)
   );
 
   xmc_blocker_mutant u_mutant (
@@ -42,7 +45,8 @@ module blocker_start_miter (
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
     .error       (error),
-    .blocker     (blocker_mutant)
+    .blocker     (blocker_mutant),
+    .estimate    (estimate_mutant)
   );
 
   // Compare every memory word
@@ -68,7 +72,6 @@ module blocker_start_miter (
     `BLOCKER_SAME(estimate)
     `BLOCKER_SAME(fill)
     `BLOCKER_SAME(lo_operand)
-    `BLOCKER_SAME(low_mask)
     `BLOCKER_SAME(mix_operand)
     `BLOCKER_SAME(mix_sum)
     `BLOCKER_SAME(mixed)
@@ -114,6 +117,7 @@ module blocker_start_miter (
   // Start from zeros and reach equal states by the second edge
   always_comb begin
     assert (blocker_original == blocker_mutant);
+    assert (estimate_original == estimate_mutant);
     if (edges != 2'd0) begin
       assert (mask_loaded);
     end
