@@ -230,7 +230,7 @@ def test_tx_envelope_saturation():
 # Blocker extractor
 
 def test_blocker_by_hand():
-    # Frame 0, e = 1000 - 500j, u = 0, so z = e. Phase index 32, so
+    # Frame 0, z = 1000 - 500j from the frame before. Phase index 32, so
     # c = S(96) = 1447 and s = S(32) = 1447, BLK_SHIFT = 2.
     #   dI = rnd(500 * 1447, 11) = floor(724524 / 2048) = 353
     #   dQ = rnd(-1500 * 1447, 11) = floor(-2169476 / 2048) = -1060
@@ -239,7 +239,7 @@ def test_blocker_by_hand():
     #   mix-up takes c = Q(33) = 1483 and s = Q(31) = 1411
     #   uI = rnd(88 * 1483 + 265 * 1411, 11) = floor(505443 / 2048) = 246
     #   uQ = rnd(88 * 1411 - 265 * 1483, 11) = floor(-267803 / 2048) = -131
-    # Frame 1, e = 0 (the output of frame 0), so z = -246 + 131j, index 31.
+    # Frame 1, z = rd - est - u of frame 0 = 0 - 0 - (246 - 131j), index 31.
     #   dI = rnd(-246 * 1483 + 131 * 1411, 11) = floor(-178953 / 2048) = -88
     #   dQ = rnd(131 * 1483 + 246 * 1411, 11) = floor(542403 / 2048) = 264
     #   acc' = (353 - 88) * 2^13 = 265 * 2^13, (-1060 + 264) * 2^13 = -796 * 2^13
@@ -247,7 +247,7 @@ def test_blocker_by_hand():
     #   uI = rnd(66 * 1483 + 199 * 1411, 11) = floor(379691 / 2048) = 185
     #   uQ = rnd(66 * 1411 - 199 * 1483, 11) = floor(-200967 / 2048) = -99
     model = XmcModel(lanes=3)
-    model.error = (1000, -500)
+    model.residual = (1000, -500)
     model.phase = 32 << 16
     cfg = Config(blk_shift=2, nco_freq=0xFFFFFF)
 
@@ -268,7 +268,7 @@ def test_blocker_accumulator_saturates():
     #   dQ = 0, so the Q accumulator keeps -2^30
     model = XmcModel(lanes=3)
     model.accumulator = ((1 << 30) - (1 << 15), -(1 << 30))
-    model.error = (32767, 0)
+    model.residual = (32767, 0)
     model.frame(0, 0, 0, Config(blk_shift=0))
     assert model.accumulator == ((1 << 30) - 1, -(1 << 30))
 
@@ -276,23 +276,36 @@ def test_blocker_accumulator_saturates():
 def test_blocker_accumulator_is_exact_at_long_time_constants():
     # BLK_SHIFT 15 adds d itself, so d = 1 still moves the accumulator
     model = XmcModel(lanes=3)
-    model.error = (1, 0)
+    model.residual = (1, 0)
     model.frame(0, 0, 0, Config(blk_shift=15))
     assert model.accumulator == (1, 0)
 
 
 def test_lms_signs_follow_residual_less_estimate():
-    # e = 100 - 100j and u = 300 - 300j, so z = -200 + 200j: sI = -1 and sQ = +1,
-    # the opposite of the signs of e. Tap 0, o = X[1] = 40 + 0j, MU_SHIFT 0:
+    # e = 100 - 100j but z = -200 + 200j, so sI = -1 and sQ = +1, the
+    # opposite of the signs of e. Tap 0, o = X[1] = 40 + 0j, MU_SHIFT 0:
     #   deltaI = sI oI + sQ oQ = -40, deltaQ = sQ oI - sI oQ = 40
     model = XmcModel(lanes=3)
     set_line(model, {1: (40, 0)})
     model.error = (100, -100)
-    model.estimate = (300, -300)
+    model.residual = (-200, 200)
     model.cancel_previous = True
     result = model.frame(0, 0, 0, Config(enable=1, adapt=1, mu_shift=0))
     assert result.adapt
     assert model.coef(0, 0) == word(-40, 40)
+
+
+def test_residual_is_received_less_estimates():
+    # Bypass, RX delay 1, NCO_FREQ 0 (c = 2047, s = 0) and a = 1000, so with
+    # z = 0 the accumulator holds and u = rnd(1000 * 2047, 11) = 1000.
+    # rd = 32767 - 32768j, so out = rd and z = sat_16(rd - 0 - u) = 31767 - 32768j.
+    model = XmcModel(lanes=3)
+    model.frame(word(32767, -32768), 0, 0, Config())
+    model.accumulator = (1000 << 15, 0)
+    result = model.frame(0, 0, 0, Config())
+    assert model.estimate == (1000, 0)
+    assert result.out == word(32767, -32768)
+    assert model.residual == (31767, -32768)
 
 
 def test_blocker_runs_in_bypass_and_buffer_keeps_order():
@@ -351,7 +364,7 @@ def test_reference_former_saturation():
 # Lanes and subtractor
 
 def test_lanes_filter_and_update_by_hand():
-    # Three lanes, bank 0, X after the shift as below, e[n-1] = -7 + 3j so
+    # Three lanes, bank 0, X after the shift as below, z = -7 + 3j so
     # sI = -1 and sQ = +1, MU_SHIFT = 2, EST_SHIFT = 8.
     #   tap 0:  w = 3 - 2j,      X[0] = 100 + 50j,  X[1] = -40 + 30j
     #   tap 1:  w = -5 + 4j,     X[1],              X[2] = 7 - 9j
@@ -382,7 +395,7 @@ def test_lanes_filter_and_update_by_hand():
         0: (100, 50), 1: (-40, 30), 2: (7, -9), 6: (-100, 0),
         47: (500, -600), 48: (-1000, 2000),
     })
-    model.error = (-7, 3)
+    model.residual = (-7, 3)
     model.cancel_previous = True
 
     cfg = Config(enable=1, adapt=1, mu_shift=2, est_shift=8)
@@ -405,7 +418,7 @@ def test_lanes_without_adapt_keep_words():
     model = XmcModel(lanes=3)
     model.window_write(1, 4, word(-300, 200))
     set_line(model, {20: (10, 10), 21: (100, 100)})
-    model.error = (5, 5)
+    model.residual = (5, 5)
     model.cancel_previous = True
 
     # (-300 + 200j)(10 + 10j) = -5000 - 1000j, est = rnd(f, 2) = -1250 - 250j

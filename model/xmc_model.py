@@ -217,6 +217,7 @@ class XmcModel:
 
         # Blocker extractor
         self.error = (0, 0)
+        self.residual = (0, 0)
         self.phase = 0
         self.accumulator = (0, 0)
         self.estimate = (0, 0)
@@ -259,6 +260,7 @@ class XmcModel:
             "gain_queue": list(self.gain_queue.entries),
             "hold": self.gain_queue.hold,
             "error": join(*self.error),
+            "residual": join(*self.residual),
             "phase": self.phase,
             "accumulator": self.accumulator,
             "estimate": join(*self.estimate),
@@ -298,12 +300,9 @@ class XmcModel:
         # RX delay
         rd_i, rd_q = split(self.rx_memory.run(rx_delay, rx))
 
-        # Blocker extractor on the previous residual, less its own estimate
+        # Blocker extractor on the previous residual less its own estimate
         b_i, b_q = split(self.blocker_memory.run(blk_delay, join(*self.estimate)))
-        e_i, e_q = self.error
-        u_i, u_q = self.estimate
-        z_i = sat(e_i - u_i, 16)
-        z_q = sat(e_q - u_q, 16)
+        z_i, z_q = self.residual
         index = (self.phase >> 16) & 0xFF
         cosine = sine((index + 64) & 0xFF)
         sine_value = sine(index)
@@ -333,10 +332,11 @@ class XmcModel:
             est_i, est_q, env_used = self._cancel_frame(
                 start, adapt, bank, tx_prev, tx_delay, (b_i, b_q), (z_i, z_q), cfg)
 
-        # Subtractor
+        # Subtractor, and the residual before saturation less this frame's estimate
         out_i = sat(rd_i - est_i, 16)
         out_q = sat(rd_q - est_q, 16)
         self.error = (out_i, out_q)
+        self.residual = (sat(rd_i - est_i - self.estimate[0], 16), sat(rd_q - est_q - self.estimate[1], 16))
 
         self.cancel_previous = cancel
         self.n = n + 1

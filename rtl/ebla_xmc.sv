@@ -124,12 +124,11 @@ module ebla_xmc #(
   logic [15:0]            env;
   logic [31:0]            blocker;
   logic [31:0]            estimate;
-  logic [1:0]             residual_sign;
   logic [LANES-1:0][23:0] filter_operand;
   logic [LANES-1:0][23:0] update_operand;
   logic [LANES-1:0][65:0] lane_sum;
   logic [LANES-1:0][31:0] lane_win_rdata;
-  logic [31:0]            error;
+  logic [31:0]            residual;
   logic [1:0]             error_tag;
 
   xmc_regs #(
@@ -304,15 +303,10 @@ module ebla_xmc #(
     .blk_delay   (blk_delay),
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
-    .error       (error),
+    .residual    (residual),
     .blocker     (blocker),
     .estimate    (estimate)
   );
-
-  // Steer the LMS by the residual less the blocker estimate. The lanes copy
-  // the signs at frame cycle 8, while both registers hold.
-  assign residual_sign = {$signed(error[31:16]) < $signed(estimate[31:16]),
-                          $signed(error[15:0]) < $signed(estimate[15:0])};
 
   // Reference former
   logic ref_clk;
@@ -365,7 +359,7 @@ module ebla_xmc #(
       .adapt          (adapt),
       .bank           (bank),
       .mu_shift       (mu_shift),
-      .error_sign     (residual_sign),
+      .error_sign     ({residual[31], residual[15]}),
       .error_load     (out_valid),
       .error_tag      (error_tag),
       .filter_operand (filter_operand[lane]),
@@ -399,9 +393,10 @@ module ebla_xmc #(
     .rx_delay      (rx_delay),
     .est_shift     (est_shift),
     .lane_sum      (lane_sum),
+    .estimate      (estimate),
     .out_data      (out_data),
     .out_valid     (out_valid),
-    .error         (error),
+    .residual      (residual),
     .error_tag     (error_tag)
   );
 

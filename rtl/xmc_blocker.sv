@@ -10,7 +10,7 @@ module xmc_blocker (
   input  logic [7:0]  blk_delay,
   input  logic [3:0]  blk_shift,
   input  logic [23:0] nco_freq,
-  input  logic [31:0] error,
+  input  logic [31:0] residual,
   output logic [31:0] blocker,
   output logic [31:0] estimate
 );
@@ -275,21 +275,6 @@ module xmc_blocker (
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
-
-  // Take the estimate of this residual out, saturated
-  function automatic logic [15:0] residual_part(input logic [15:0] error_part, input logic [15:0] estimate_part);
-    logic [16:0] difference;
-    difference = {error_part[15], error_part} - {estimate_part[15], estimate_part};
-    if (difference[16] != difference[15]) begin
-      residual_part = difference[16] ? 16'h8000 : 16'h7fff;
-    end else begin
-      residual_part = difference[15:0];
-    end
-  endfunction
-
-  logic [31:0] residual;
-
-  assign residual = {residual_part(error[31:16], estimate[31:16]), residual_part(error[15:0], estimate[15:0])};
 
   // Select operands of the shared multiplier. A subtracted product takes the
   // negated sine, which cannot overflow because the table stops at 2047.

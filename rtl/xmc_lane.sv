@@ -342,7 +342,7 @@ module xmc_lane #(
     end
   end
 
-  // Copy the error of the previous frame, its frame values and the rounding
+  // Copy the residual signs of the previous frame, its frame values and the rounding
   // bias at frame cycle 8. The copy serves the updates of taps 0 to 15, in
   // stage 9 at cycles 9 to 24, while the error register moves on at cycle 23.
   logic        capture;

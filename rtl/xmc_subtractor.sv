@@ -16,9 +16,10 @@ module xmc_subtractor #(
   input  logic [8:0]             rx_delay,
   input  logic [4:0]             est_shift,
   input  logic [LANES-1:0][65:0] lane_sum,
+  input  logic [31:0]            estimate,
   output logic [31:0]            out_data,
   output logic                   out_valid,
-  output logic [31:0]            error,
+  output logic [31:0]            residual,
   output logic [1:0]             error_tag
 );
 
@@ -337,15 +338,79 @@ module xmc_subtractor #(
     end
   end
 
+  // Take the received sample less the blocker estimate of this frame in
+  // cycle 21, after the extractor has loaded it in cycle 19
+  logic [16:0] received_less_i;
+  logic [16:0] received_less_q;
+
   always_ff @(posedge result_clk) begin
-    if (core_rst) begin
-      error <= 32'd0;
-    end else if (tail[22]) begin
-      error <= result;
+    if (tail[21]) begin
+      received_less_i <= 17'($signed(delayed[31:16])) - 17'($signed(estimate[31:16]));
+      received_less_q <= 17'($signed(delayed[15:0])) - 17'($signed(estimate[15:0]));
     end
   end
 
-  // Frame tag of the error, for the lane assertions only
+  // Residual before the output saturation, less the blocker estimate, in
+  // cycle 22 beside the output
+  function automatic logic [15:0] saturate_18(input logic [17:0] value);
+    if (value[17:15] != 3'b000 && value[17:15] != 3'b111) begin
+      saturate_18 = value[17] ? 16'h8000 : 16'h7fff;
+    end else begin
+      saturate_18 = value[15:0];
+    end
+  endfunction
+
+  logic [17:0] residual_difference_i;
+  logic [17:0] residual_difference_q;
+  logic [31:0] residual_result;
+
+  xmc_adder #(
+    .WIDTH       (18),
+    .KOGGE_STONE (1'b1)
+  ) u_residual_i (
+    .a        (18'($signed(received_less_i))),
+    .b        (~18'($signed(shifted_i[15:0]))),
+    .carry_in (1'b1),
+    .sum      (residual_difference_i)
+  );
+
+  xmc_adder #(
+    .WIDTH       (18),
+    .KOGGE_STONE (1'b1)
+  ) u_residual_q (
+    .a        (18'($signed(received_less_q))),
+    .b        (~18'($signed(shifted_q[15:0]))),
+    .carry_in (1'b1),
+    .sum      (residual_difference_q)
+  );
+
+  function automatic logic [15:0] residual_word(input logic enable,
+                                                input logic [SumWidth-16:0] top,
+                                                input logic [16:0] received_less,
+                                                input logic [17:0] difference);
+    if (!enable) begin
+      residual_word = saturate_18(18'($signed(received_less)));
+    end else if (!top[SumWidth-16] && top != '0) begin
+      residual_word = saturate_18(18'($signed(received_less)) - 18'd32767);
+    end else if (top[SumWidth-16] && top != '1) begin
+      residual_word = saturate_18(18'($signed(received_less)) + 18'd32768);
+    end else begin
+      residual_word = saturate_18(difference);
+    end
+  endfunction
+
+  assign residual_result = {residual_word(keep_cancel, shifted_i[SumWidth-1:15], received_less_i, residual_difference_i),
+                            residual_word(keep_cancel, shifted_q[SumWidth-1:15], received_less_q, residual_difference_q)};
+
+  always_ff @(posedge result_clk) begin
+    if (core_rst) begin
+      residual <= 32'd0;
+    end else if (tail[22]) begin
+      residual <= residual_result;
+    end
+  end
+
+  // Frame tag of the residual, for the lane assertions only
   always_ff @(posedge result_clk) begin
     if (tail[22]) begin
       error_tag <= keep_tag;

@@ -29,7 +29,7 @@ module blocker_miter #(
   input  logic [3:0]             win_req_wstrb,
   input  logic                   reg_rst_active,
   input  logic [LANES-1:0][31:0] lane_win_rdata,
-  input  logic [31:0]            error
+  input  logic [31:0]            residual
 );
 
   // Frame control, wired as in ebla_xmc
@@ -131,7 +131,7 @@ module blocker_miter #(
     .blk_delay   (blk_delay),
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
-    .error       (error),
+    .residual    (residual),
     .blocker     (blocker_original),
     .estimate    (estimate_original)
   );
@@ -146,7 +146,7 @@ module blocker_miter #(
     .blk_delay   (blk_delay),
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
-    .error       (error),
+    .residual    (residual),
     .blocker     (blocker_mutant),
     .estimate    (estimate_mutant)
   );

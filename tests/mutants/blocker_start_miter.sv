@@ -10,7 +10,7 @@ module blocker_start_miter (
   input  logic [7:0]  blk_delay,
   input  logic [3:0]  blk_shift,
   input  logic [23:0] nco_freq,
-  input  logic [31:0] error
+  input  logic [31:0] residual
 );
 
   // Original and mutated unit on the same free inputs
@@ -29,7 +29,7 @@ module blocker_start_miter (
     .blk_delay   (blk_delay),
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
-    .error       (error),
+    .residual    (residual),
     .blocker     (blocker_original),
     .estimate    (estimate_original)
   );
@@ -44,7 +44,7 @@ module blocker_start_miter (
     .blk_delay   (blk_delay),
     .blk_shift   (blk_shift),
     .nco_freq    (nco_freq),
-    .error       (error),
+    .residual    (residual),
     .blocker     (blocker_mutant),
     .estimate    (estimate_mutant)
   );
