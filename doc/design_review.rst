@@ -272,9 +272,10 @@ requirements and the changed plan, with the cases worked numerically.
        reference, the extractor loses it and the product ends 14 to 17 dB
        above its own power (model, seeds 1 to 3, ``BLK_SHIFT`` 4 and 6).
      - serious
-     - The extractor takes its estimate ``u`` out of the residual,
-       ``z = sat_16(e[n-1] - u)``, integrates ``z`` mixed down and mixes up
-       at the next phase. The LMS takes the signs of ``z``.
+     - The error register holds the residual less the extractor's estimate
+       ``u``, ``z = sat_16(rd - est - u)``. The extractor integrates ``z``
+       mixed down and mixes up at the next phase, and the LMS takes the signs
+       of ``z``.
      - Bench run ``cancellation``: the product ends 13.47 dB below its power
        at LANES = 3 against the 6 dB limit, and least-squares coefficients
        33.18 dB; the RTL and model before the change give +14.68 dB and fail.
@@ -332,8 +333,9 @@ requirements and the changed plan, with the cases worked numerically.
        frames an extractor that started on the error load would replace
        ``u`` before the lanes copy the signs.
      - minor
-     - The plan states that ``u`` loads at cycles 17 and 19 of its frame
-       and holds through cycle 16 of the next, gap or not.
+     - The extractor loads ``u`` at cycles 17 and 19 of its frame, and the
+       subtractor takes it out at cycles 21 and 22 of the same frame, so the
+       lanes read only the error register.
      - Runs ``tx_timing`` and ``mode_switch``, which pause between frames in
        cancel mode and compare every output bit for bit.
    * - X8
@@ -352,3 +354,17 @@ requirements and the changed plan, with the cases worked numerically.
        share that component, whose split moves slowly while the output
        depends on the sum.
      - Run ``cancellation`` measures the output, not the split.
+   * - X10
+     - The first layout of the change (runs/024): the error register fed a
+       16-bit comparison with the estimate register and then the sign copies
+       of three lanes across the die, and a subtraction and saturation in
+       front of the extractor's multiplier, each in one cycle. Setup after
+       global route: -2.54 ns at ss_100C_1v60.
+     - serious
+     - The subtractor forms ``z`` in the frame that makes the residual (the
+       received sample less ``u`` in cycle 21, less ``est`` in cycle 22) into
+       the error register, so the lanes and the extractor read a register as
+       before the change. ``z`` is the residual before the output saturates,
+       which differs from ``out - u`` only where the output saturates.
+     - Bench run ``saturation`` (58 frames where the two forms differ, bit for
+       bit with the model); the global route of the next layout (runs/024).

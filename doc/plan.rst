@@ -22,14 +22,14 @@ Data flow
 
    tx_data -> TX delay (512x32) -> 16-sample window -> leakage model -> |y|^2 = env
                                                                               |
-   residual e - estimate u = z -> mix down (NCO) -> one-pole accumulator      |
-              -> mix up -> u -> blocker buffer (256x32) -> b ----------> b x env
+   error z -> mix down (NCO) -> one-pole accumulator                          |
+           -> mix up -> u -> blocker buffer (256x32) -> b -------------> b x env
                                                                               |
                                          12-bit reference x -> delay line (flops)
                                                                               |
    rx_data -> RX delay (512x32) ----------> subtract <- sum of LANES lanes <--+
                                                |        (16 taps each, LMS on sgn z)
-                                               +-> out_data, residual e
+                                               +-> out_data, and less u the error z
 
 .. list-table:: Units
    :header-rows: 1
@@ -51,8 +51,8 @@ Data flow
      - 512x32
    * - Blocker extractor
      - ``xmc_blocker``
-     - Takes its own estimate out of the residual, mixes the rest down with
-       the NCO, integrates it, mixes the sum back up and delays it
+     - Mixes the error (the residual less its own estimate) down with the
+       NCO, integrates it, mixes the sum back up and delays it
      - 256x32
    * - Reference former
      - ``xmc_reference``
@@ -66,7 +66,8 @@ Data flow
      - 256x32 each
    * - Subtractor
      - ``xmc_subtractor``
-     - Delays the received sample, sums the lanes, subtracts and saturates
+     - Delays the received sample, sums the lanes, subtracts and saturates,
+       and takes the blocker estimate out of the residual for the error
      - 512x32
    * - Register block
      - ``xmc_regs``
@@ -249,17 +250,17 @@ values, which the next start clears.
 Blocker extractor (every frame)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The extractor works on ``e[n-1]``, the residual of the previous frame, held in
-the error register (zero after reset), less its own estimate ``u`` of the
-blocker in that residual. ``u`` is the estimate of the previous frame. The
-accumulator integrates what is left, so it settles where ``z`` holds nothing
+The extractor works on ``z``, the error of the previous frame held in the
+error register (zero after reset): that frame's residual less the
+extractor's own estimate ``u`` of the blocker in it (see Subtractor). The
+accumulator integrates ``z``, so it settles where ``z`` holds nothing
 at the blocker frequency. That takes the blocker out of ``z``, together with
 the mean of the product (the blocker times the mean envelope), and leaves the
 varying product for the LMS. ``phase``, ``acc`` and ``u`` are cleared by the
 core reset.
 
 1. ``b =`` the blocker buffer read of this frame. The buffer then stores ``u``.
-2. Residual less blocker: ``z = sat_16(e[n-1] - u)`` for I and Q.
+2. ``z =`` the error register.
 3. Local oscillator: ``i = phase[23:16]``, ``c = S((i + 64) mod 256)`` and
    ``s = S(i)``, where ``S`` is the sine table below.
 4. Mix down: ``dI = sat_16(rnd(zI c + zQ s, 11))`` and
@@ -270,8 +271,8 @@ core reset.
    oscillator of ``phase'`` as in step 3.
 7. Mix up, with ``a = acc' >>> 15``: ``uI' = sat_16(rnd(aI c' - aQ s', 11))`` and
    ``uQ' = sat_16(rnd(aI s' + aQ c', 11))``. This is the estimate of the blocker
-   in ``e[n]``, one NCO step on from the phase at which ``e[n-1]`` was mixed
-   down.
+   in the residual of this frame, one NCO step on from the phase at which
+   ``z`` was mixed down.
 
 The sine table gives ``S(i)`` for ``i = 0..255`` from the quarter table
 ``Q(r) = floor(2047 sin(2 pi r / 256) + 1/2)``, ``r = 0..64``: with
@@ -318,8 +319,7 @@ Lane ``L`` holds taps ``q = 16 L + k``, ``k = 0..15``. The coefficient of tap
 
 1. Filter: ``f = sum over q of w[bank[n], q] * X[q]``, exactly, over all lanes.
 2. Update, for every tap: with ``sI = sgn(zI)`` and ``sQ = sgn(zQ)``, the
-   signs of the extractor's residual ``z`` of this frame, and the update
-   operand ``o = X[q+1]``,
+   signs of the error register, and the update operand ``o = X[q+1]``,
 
    - ``deltaI = rnd(sI oI + sQ oQ, MU_SHIFT)``
    - ``deltaQ = rnd(sQ oI - sI oQ, MU_SHIFT)``
@@ -332,8 +332,11 @@ Subtractor (every frame)
 
 1. ``rd =`` the RX delay memory read of this frame.
 2. ``est = sat_16(rnd(f, EST_SHIFT))`` if ``cancel[n]``, else zero.
-3. ``out[n] = sat_16(rd - est)`` for I and Q. ``e[n] = out[n]`` is the new
-   content of the error register.
+3. ``out[n] = sat_16(rd - est)`` for I and Q.
+4. The error register takes ``z = sat_16(rd - est - u')`` for I and Q, with
+   the extractor's estimate ``u'`` of this frame: the residual before the
+   output saturates, less the blocker. It differs from ``out[n] - u'`` only
+   where the output saturates.
 
 ``out[n]`` leaves on ``out_data`` 25 edges after ``T_n`` (see the interface
 description). In bypass frames the output is the delayed received stream, with
@@ -353,13 +356,12 @@ Lane schedule and the LMS budget
 In frame ``n`` lane ``L`` reads tap ``k`` through port 1 of its memory at frame
 cycle ``k``. The filter multiplies the word by ``X[q]``, and the update adds
 ``delta`` from the signs of ``z`` and ``X[q+1]`` and writes the word back
-through port 0, ``D`` cycles after the read. The error ``e[n-1]`` is
-registered at frame cycle ``a`` of frame ``n`` when frames follow each other
-without a gap, and earlier when they do not. The extractor loads the estimate
-``u`` of frame ``n-1`` at cycles 17 and 19 of that frame, so it holds from
-frame cycle 3 at the latest through cycle 16 of frame ``n``, gap or not. The
-signs of ``z`` are therefore a comparison of the two registers (``zI < 0``
-exactly when ``eI < uI``), formed in the cycle in which the lanes copy them.
+through port 0, ``D`` cycles after the read. The error ``z`` of frame
+``n-1`` is registered at frame cycle ``a`` of frame ``n`` when frames follow
+each other without a gap, and earlier when they do not. The extractor loads
+its estimate ``u'`` at cycles 17 and 19 of its frame, and the subtractor
+takes ``rd - u'`` at cycle 21 and subtracts ``est`` beside the output at
+cycle 22, so the lanes and the extractor read ``z`` from a register.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +376,7 @@ exactly when ``eI < uI``), formed in the cycle in which the lanes copy them.
      - 1
    * - Lane sum
      - 1
-   * - Round, subtract and saturate into the error register
+   * - Round, subtract and saturate into the output and error registers
      - 1
 
 The last read is at cycle 15, so the error register loads at cycle
@@ -388,7 +390,7 @@ below bind, with ``t = 3`` cycles for transport to the lane and the update.
      - Reason
      - With ``a = 7``, ``D = 11``
    * - ``D >= a + t``
-     - The write of tap 0 needs the error
+     - The write of tap 0 needs the signs of the error
      - ``11 >= 10``
    * - ``D <= 15``
      - Tap ``k`` is written before the next frame reads it at cycle ``16 + k``
@@ -397,8 +399,8 @@ below bind, with ``t = 3`` cycles for transport to the lane and the update.
      - The last coefficient write follows the error register within 22 cycles
      - 19
    * - Error hold
-     - The error register reloads every frame, so each lane copies the signs
-       of ``z`` at frame cycle 8 and updates tap ``k`` from that copy at
+     - The error register reloads every frame, so each lane copies its signs
+       at frame cycle 8 and updates tap ``k`` from that copy at
        cycle ``k + 9``. The next copy, at cycle 24, follows the update of
        tap 15
      - holds
