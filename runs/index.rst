@@ -495,3 +495,13 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 0
      -
      - 023_eco_kept_wires
+   * - Blocker change, first layout from an empty build
+     - 5e32f01
+     - global route; stopped in the detailed route
+     - -2.538 (grt)
+     - -35.350
+     - +0.003 (grt)
+     - none
+     - not routed
+     - 824,896 (grt)
+     - 024_blocker_residual
