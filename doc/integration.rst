@@ -10,9 +10,13 @@ has the TX stream pins on the north edge. Rev B moves the 33 TX stream pins
 made by a script on rev A's routed database that keeps every other pin, the
 SRAMs and the clock tree where they are.
 
-**Neither revision is signed off.** The layout handed off is the final layout
+**Neither revision is signed off.** The latest layout is the final layout
 of runs/023 (RTL of ``46efdec``) as rev A, and rev B made from it by
-``make revb``. The recorded sign-off run of each revision says SIGNOFF OPEN.
+``make revb``. Its RTL is older than the current one, whose blocker
+extractor and LMS changed (the specification's Blocker extractor), so it is
+not for use in the chip; a layout of the current RTL is being built. Its
+pins, outline, supply and clocks follow the same scripts and are not
+expected to move. The recorded sign-off run of each revision says SIGNOFF OPEN.
 Every check that applies passes except ``electrical``, which finds 30 pins
 over the 0.5 ns slew limit at ss_100C_1v60 (worst 0.925 ns) and 6 at
 tt_025C_1v80 in both modes, most of them on clock nets. Rev B carries rev A's
