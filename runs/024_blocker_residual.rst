@@ -136,3 +136,14 @@ estimate; it differs from ``out - u`` only where the output saturates (58
 frames of the ``saturation`` case, which passes bit for bit with the model;
 every other case is unchanged). Coverage on ``8ae806d``: 100% of lines and
 99.8% of branches; mutants 29 of 30 and 18 of 20, the same three survivors.
+``make mutant-proofs`` on ``8ae806d`` (the blocker miters now take the
+error register as the unit's input): PASS, every proof and its negative
+control.
+
+Second layout, of ``8ae806d``
+-----------------------------
+
+``make gds`` from an empty build (8 threads)::
+
+   place: setup +0.122 ns at ss_100C_1v60, hold +0.042 ns at ff (first layout: +0.039 ns)
+   cts:   setup +0.813 ns, hold +0.034 ns                       (first layout: +0.087 ns)
