@@ -147,3 +147,13 @@ Second layout, of ``8ae806d``
 
    place: setup +0.122 ns at ss_100C_1v60, hold +0.042 ns at ff (first layout: +0.039 ns)
    cts:   setup +0.813 ns, hold +0.034 ns                       (first layout: +0.087 ns)
+   grt, first global route (overflow 102, before the stage's repair and
+   its final route): setup +0.338 ns at ss_100C_1v60, hold +0.004 ns at ss
+   and -0.139 ns at ff before hold repair               (first layout at the same point: -0.778 ns)
+
+At the same point of the global route stage the first layout read -0.778 ns,
+so the register on the sign and error paths removed the miss there. The rest
+of the global route stage (repair, the fresh final route, antennas), the
+detailed route, the ECO, the final stage, sign-off, rev B and the own checks
+had not run when this record was written; the build was still in the global
+route stage's design repair.

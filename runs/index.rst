@@ -505,3 +505,13 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 824,896 (grt)
      - 024_blocker_residual
+   * - Blocker change with the error register in the subtractor, second layout from an empty build
+     - 8ae806d
+     - global route stage, first route (still running)
+     - +0.338 (first global route)
+     - 0.000
+     - -0.139 (before hold repair)
+     - 102 (first route, before its rounds)
+     - not routed
+     - 799,222 (first global route)
+     - 024_blocker_residual
