@@ -310,7 +310,10 @@ requirements and the changed plan, with the cases worked numerically.
        function of the offset and ``BLK_SHIFT``, so that ``BLK_SHIFT`` is set
        for the expected offset.
      - Model test with the blocker 20 Hz off at ``BLK_SHIFT`` 4: the product
-       ends 12.2 dB below its power. Larger offsets are not tested.
+       ends 12.2 dB below its power. Model test of the lag alone (a blocker
+       without product, 200 Hz off at ``BLK_SHIFT`` 6, 61 Hz off at 8, 20 Hz
+       off at 10): the blocker left in ``z`` is the plan's figure within 1%.
+       The product is not measured at offsets above 20 Hz.
    * - X5
      - A gain step, a core reset or the start of the canceller at
        ``BLK_SHIFT`` 10: adaptation resumes while ``z`` still holds the rest
@@ -321,7 +324,15 @@ requirements and the changed plan, with the cases worked numerically.
        function. The plan states the trade-off, which is small where
        ``2^BLK_SHIFT`` frames is short against the LMS's settling.
      - Bench run ``gain_queue`` checks every output bit for bit across gain
-       steps with adaptation on, but no run measures the loss after a step.
+       steps with adaptation on. Model tests: the rest of a blocker step in
+       ``z`` falls by e^-1 a time constant (0.365 after ``2^BLK_SHIFT``
+       frames at ``BLK_SHIFT`` 6); and a step of the blocker to half its
+       level at ``BLK_SHIFT`` 4 and ``MU_SHIFT`` 3 leaves the product at -5.1
+       and -5.0 dB of its power in the two spans of 2000 frames after the
+       step, against -16.5 dB before it, and -12.3 dB from 4000 frames on,
+       so the loss is the LMS's own settling and not the extractor's; to 1.5
+       times its level, -11.8 and -13.9 dB, then -12.3 dB. The bench
+       measures no step.
    * - X6
      - A full-scale blocker on an axis needs ``a`` above 32767, so the
        accumulator saturates and leaves about 17 LSB of blocker in ``z``.

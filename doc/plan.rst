@@ -287,10 +287,14 @@ The accumulator is a loop of one pole with a time constant of about
   blocker, which stays in ``z`` and which the LMS takes for product. For
   20 Hz that is 0.025 of the blocker at ``BLK_SHIFT`` 10 and 0.0016 at 6.
 - After a step of the blocker (a gain change, a core reset, the start of the
-  canceller) ``z`` holds the rest of the step for a few time constants, and
-  adaptation resumes one frame after a bank change. The LMS is hurt little
-  where ``2^BLK_SHIFT`` frames is short against its own settling (thousands of
-  frames at ``MU_SHIFT`` 3 to 5).
+  canceller) ``z`` holds the rest of the step, falling by e^-1 every
+  ``2^BLK_SHIFT`` frames, and adaptation resumes one frame after a bank
+  change. Where ``2^BLK_SHIFT`` frames is short against the LMS's own
+  settling (thousands of frames at ``MU_SHIFT`` 3 to 5) the extractor adds
+  little to the loss after a step; the LMS's own loss remains. In the
+  model, with the product 30 dB below the blocker, ``BLK_SHIFT`` 4 and
+  ``MU_SHIFT`` 3, a step of the blocker to half its level raised the product
+  left from 16.5 dB below its power to 5 dB below for about 4000 frames.
 - The reference carries the blocker times the mean envelope too, so the LMS
   can build the same term that the accumulator absorbs. The two loops share
   that one component, whose split between them moves slowly. The output

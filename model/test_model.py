@@ -789,9 +789,10 @@ def test_long_run_speed():
 
 # Cancellation of a product 30 dB below the blocker
 
-def product_stream(seed, frames, blocker_freq, lag=5):
+def product_stream(seed, frames, blocker_freq, lag=5, step_at=None, step_gain=1.0):
     # r = B + v + 0.1 B env / 16384, env from the block's own leakage model of
-    # the programmed taps, lag samples back
+    # the programmed taps, lag samples back; from frame step_at on, if given,
+    # the blocker, and with it the product, is step_gain times its level
     rng = random.Random(seed)
     taps = [complex(round(rng.gauss(0, 3000 * math.exp(-j / 3))), round(rng.gauss(0, 3000 * math.exp(-j / 3))))
             for j in range(16)]
@@ -801,7 +802,8 @@ def product_stream(seed, frames, blocker_freq, lag=5):
     for k in range(frames):
         y = sum(h * tx[k - lag - j] for j, h in enumerate(taps) if k - lag - j >= 0) / 2048
         env = min(65535.0, abs(y) ** 2 / 32768)
-        blocker = 6000 * cmath.exp(1j * (2 * math.pi * k * blocker_freq / 2 ** 24 + 0.3))
+        level = 6000 if step_at is None or k < step_at else 6000 * step_gain
+        blocker = level * cmath.exp(1j * (2 * math.pi * k * blocker_freq / 2 ** 24 + 0.3))
         clean.append(blocker + complex(rng.gauss(0, 20), rng.gauss(0, 20)))
         product.append(0.1 * blocker * env / 16384)
     return taps, tx, clean, product
@@ -822,8 +824,10 @@ def clip(value):
     return max(-32768, min(32767, round(value)))
 
 
-def run_product_stream(blocker_freq, nco_freq=0x0C0000, frames=8000, rx_delay=20):
-    taps, tx, clean, product = product_stream(1, frames, blocker_freq)
+def product_outputs(blocker_freq, nco_freq=0x0C0000, frames=8000, rx_delay=20, step_at=None, step_gain=1.0):
+    # Outputs of the model on the stream, aligned with it, with the stream's
+    # clean received samples and product
+    taps, tx, clean, product = product_stream(1, frames, blocker_freq, step_at=step_at, step_gain=step_gain)
     cfg = Config(enable=1, adapt=1, tx_delay=2, rx_delay=rx_delay, blk_delay=4, blk_shift=4, nco_freq=nco_freq,
                  tx_shift=11, ref_shift=18, est_shift=13, mu_shift=3,
                  tx_taps=[word(int(h.real), int(h.imag)) for h in taps])
@@ -838,7 +842,11 @@ def run_product_stream(blocker_freq, nco_freq=0x0C0000, frames=8000, rx_delay=20
         outputs.append(complex(out_i, out_q))
 
     # out[n] carries the received sample of frame n - RX_DELAY
-    aligned = outputs[rx_delay:]
+    return outputs[rx_delay:], clean, product
+
+
+def run_product_stream(blocker_freq, frames=8000, rx_delay=20):
+    aligned, clean, product = product_outputs(blocker_freq, frames=frames, rx_delay=rx_delay)
     return left_in_output(aligned, clean, product, frames - 2000 - rx_delay, frames - rx_delay, blocker_freq)
 
 
@@ -854,3 +862,64 @@ def test_lms_cancels_with_blocker_off_nco():
     left = run_product_stream(0x0C0000 + 65.5)
     print(f"product left in the output, blocker 20 Hz off: {left:+.1f} dB")
     assert left < -6.0
+
+
+@pytest.mark.parametrize("blk_shift, offset", [(6, 655), (8, 200), (10, 65.5)])
+def test_extractor_lag_off_nco_matches_plan(blk_shift, offset):
+    # A blocker alone, offset steps of NCO_FREQ off it (655 steps are 200 Hz),
+    # in bypass. The plan gives the blocker left in the residual as about
+    # 2 pi f 2^BLK_SHIFT / 5.12 MHz of the blocker, which is
+    # 2 pi offset 2^BLK_SHIFT / 2^24; it is measured over 2000 frames after
+    # eight time constants.
+    model = XmcModel(lanes=3)
+    cfg = Config(blk_shift=blk_shift, nco_freq=0x0C0000)
+    frames = 8 * 2 ** blk_shift + 2000
+    power = 0.0
+    for k in range(frames):
+        blocker = 6000 * cmath.exp(1j * (2 * math.pi * k * (0x0C0000 + offset) / 2 ** 24 + 0.3))
+        model.frame(word(clip(blocker.real), clip(blocker.imag)), 0, 0, cfg)
+        if k >= frames - 2000:
+            power += abs(complex(*model.residual)) ** 2
+    left = math.sqrt(power / 2000) / 6000
+    expected = 2 * math.pi * offset * 2 ** blk_shift / 2 ** 24
+    print(f"BLK_SHIFT {blk_shift}, {offset} steps off: {left:.5f} of the blocker left, plan {expected:.5f}")
+    assert 0.9 < left / expected < 1.1
+
+
+def test_extractor_step_decays_with_time_constant():
+    # The blocker steps from 6000 to 9000 after the extractor has settled; the
+    # rest of the step in the residual falls by about e^-1 a time constant of
+    # 2^BLK_SHIFT frames
+    blk_shift = 6
+    model = XmcModel(lanes=3)
+    cfg = Config(blk_shift=blk_shift, nco_freq=0x0C0000)
+    left = []
+    for k in range(2000):
+        level = 6000 if k < 1000 else 9000
+        blocker = level * cmath.exp(1j * (2 * math.pi * k * 0x0C0000 / 2 ** 24 + 0.3))
+        model.frame(word(clip(blocker.real), clip(blocker.imag)), 0, 0, cfg)
+        left.append(abs(complex(*model.residual)))
+    first = next(k for k in range(1000, 2000) if left[k] > 1000)
+    tau = 2 ** blk_shift
+    print(f"step of 3000: {left[first]:.0f} in the first frame, {left[first + tau]:.0f} after one time constant,"
+          f" {left[first + 3 * tau]:.0f} after three")
+    assert 2900 < left[first] < 3100
+    assert 0.33 < left[first + tau] / left[first] < 0.40
+    assert 0.04 < left[first + 3 * tau] / left[first] < 0.06
+    assert max(left[first + 8 * tau:]) < 8
+
+
+@pytest.mark.parametrize("step_gain", [0.5, 1.5])
+def test_lms_recovers_after_blocker_step(step_gain):
+    # The stream of the cancellation tests, whose blocker, and with it the
+    # product, steps to step_gain times its level at frame 8000. The product
+    # left is printed for the 2000 frames before the step and for three spans
+    # of 2000 after it, measured as in the cancellation tests; the test asks
+    # for their limit in the last span, about 4000 frames after the step.
+    frames = 14000
+    aligned, clean, product = product_outputs(0x0C0000, frames=frames, step_at=8000, step_gain=step_gain)
+    spans = [6000, 8000, 10000, len(aligned) - 2000]
+    lefts = [left_in_output(aligned, clean, product, first, first + 2000, 0x0C0000) for first in spans]
+    print(f"blocker step to {step_gain} of its level at frame 8000, product left from frames "
+          + ", ".join(f"{first}: {left:+.1f}" for first, left in zip(spans, lefts)) + " dB")
+    assert lefts[-1] < -6.0
