@@ -152,8 +152,40 @@ Second layout, of ``8ae806d``
    and -0.139 ns at ff before hold repair               (first layout at the same point: -0.778 ns)
 
 At the same point of the global route stage the first layout read -0.778 ns,
-so the register on the sign and error paths removed the miss there. The rest
-of the global route stage (repair, the fresh final route, antennas), the
-detailed route, the ECO, the final stage, sign-off, rev B and the own checks
-had not run when this record was written; the build was still in the global
-route stage's design repair.
+so the register on the sign and error paths removed the miss there.
+
+The global route stage was stopped in its design repair when the machine's
+session ended, and ``make gds`` started it again from the saved tree stage
+(the stages before it read "up to date"). The repeat gave the same first
+route, overflow 102 and the same slack to the picosecond, since the stage
+runs at a fixed thread count. Its repair, from the log::
+
+   repair_design: 2931 slew and 7 capacitance violations, 2637 cells resized,
+                  749 buffers in 667 nets (+1.2% area)
+   route after design repair: congestion left (incremental)
+   repair_timing -setup: 1 endpoint, -0.069 ns (setup margin 0), mended by one
+                  resize (u_sub.u_mem.addr0_q[8]), +0.049 ns after
+   repair_timing -hold: 80 endpoints, 84 buffers and 4 resizes, +0.030 ns
+   route after timing repair: congestion left (incremental)
+
+The stage then routes the repaired netlist afresh with up to 150 rounds of
+extra iterations (GRT-0101), which must end with no overflow. Each time the
+rounds end with overflow left, the router takes the trunk rule off one more
+clock net (GRT-0273) and starts the rounds again. The overflow sits in the
+channel north of lane 1's memory, at x 1187 to 1421 um and y 662 to 718 um
+(the first route's congestion report: 106 gcell edges, most one track short,
+on window read data of lane 1, the gain queue, the frame clock's start
+branch and register fields). Ten such restarts had run after about two and
+a quarter hours of the final route, and the stage had run four and a half
+hours in all, when this record was written. The detailed route, the ECO,
+the final stage, sign-off, rev B and the own checks of this layout have not
+run.
+
+runs/023 (the RTL before the change) passed the same stage with the same
+settings. This netlist's repair added 749 buffers at global route, most on
+slew, and the fresh route has to fit them through the same channel. If the
+route ends with overflow, the stage stops (FLW-0023) and the next run has to
+relieve that channel ahead of the global route, for example with the soft
+blockages over the channels between memories that the flow already places,
+widened to the channel's mouth, or by holding back less capacity there; no
+such run has been made.

@@ -507,11 +507,11 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 024_blocker_residual
    * - Blocker change with the error register in the subtractor, second layout from an empty build
      - 8ae806d
-     - global route stage, first route (still running)
-     - +0.338 (first global route)
+     - global route stage, repaired; its fresh final route still clearing overflow after ten restarts
+     - +0.049 (the stage's setup repair table)
      - 0.000
-     - -0.139 (before hold repair)
-     - 102 (first route, before its rounds)
+     - +0.030 (the stage's hold repair table)
+     - 102 (first route); left in each round of the final route so far
      - not routed
      - 799,222 (first global route)
      - 024_blocker_residual
