@@ -171,21 +171,33 @@ runs at a fixed thread count. Its repair, from the log::
 The stage then routes the repaired netlist afresh with up to 150 rounds of
 extra iterations (GRT-0101), which must end with no overflow. Each time the
 rounds end with overflow left, the router takes the trunk rule off one more
-clock net (GRT-0273) and starts the rounds again. The overflow sits in the
-channel north of lane 1's memory, at x 1187 to 1421 um and y 662 to 718 um
-(the first route's congestion report: 106 gcell edges, most one track short,
-on window read data of lane 1, the gain queue, the frame clock's start
-branch and register fields). Ten such restarts had run after about two and
-a quarter hours of the final route, and the stage had run four and a half
-hours in all, when this record was written. The detailed route, the ECO,
-the final stage, sign-off, rev B and the own checks of this layout have not
-run.
+clock net (GRT-0273) and starts the rounds again. After eleven starts and
+ten such clock nets, about two and three quarter hours, the route ended with
+overflow and the stage stopped, 4 h 51 min after it began::
+
+   [ERROR FLW-0023] Global routing left an overflow of 95, over the limit of 0.
+   grt: failed after 17468 s (exit 1)
+
+   Layer    Resource   Demand   Usage    Max H / Max V / Total Overflow
+   met1       654799   270721   41.34%       2 /  0 /  2
+   met2       617968   255000   41.26%       0 /  3 / 67
+   met3       536093   128017   23.88%       2 /  0 /  7
+   met4       355139    74674   21.03%       0 /  2 / 19
+   Total     2163999   728412   33.66%       4 /  5 / 95
+
+The overflow is mostly vertical (61 of 68 entries in the final congestion
+report), on met2 and met4, and sits where the first route's overflow sat: in
+the band north of lane 1's memory, x 1100 to 1600 um and y 600 to 800 um
+(53 entries), with 12 at y 1414 um along the north edges of lane 0's and
+lane 2's memories and 3 at y 442 um, x 400 to 540 um. No database of this stage was written, so the layout of
+``8ae806d`` has not been routed in detail, extracted or signed off, and rev
+B, the hand-off views and the own checks have not run on it.
 
 runs/023 (the RTL before the change) passed the same stage with the same
 settings. This netlist's repair added 749 buffers at global route, most on
-slew, and the fresh route has to fit them through the same channel. If the
-route ends with overflow, the stage stops (FLW-0023) and the next run has to
-relieve that channel ahead of the global route, for example with the soft
-blockages over the channels between memories that the flow already places,
-widened to the channel's mouth, or by holding back less capacity there; no
-such run has been made.
+slew, and the fresh route has to fit them and the extra register of the
+error path through the same band. The next layout has to give that band
+more routing room ahead of the global route stage; trials of the first
+route alone on this tree stage's database, with less capacity held back in
+the band, were started after the failure and had not ended when this record
+was written.

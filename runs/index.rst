@@ -507,11 +507,11 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 024_blocker_residual
    * - Blocker change with the error register in the subtractor, second layout from an empty build
      - 8ae806d
-     - global route stage, repaired; its fresh final route still clearing overflow after ten restarts
+     - global route stage stopped (FLW-0023): its fresh final route left overflow 95 north of lane 1's memory
      - +0.049 (the stage's setup repair table)
      - 0.000
      - +0.030 (the stage's hold repair table)
-     - 102 (first route); left in each round of the final route so far
+     - 102 (first route), 95 (final route)
      - not routed
      - 799,222 (first global route)
      - 024_blocker_residual
