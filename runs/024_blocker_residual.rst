@@ -197,7 +197,18 @@ runs/023 (the RTL before the change) passed the same stage with the same
 settings. This netlist's repair added 749 buffers at global route, most on
 slew, and the fresh route has to fit them and the extra register of the
 error path through the same band. The next layout has to give that band
-more routing room ahead of the global route stage; trials of the first
-route alone on this tree stage's database, with less capacity held back in
-the band, were started after the failure and had not ended when this record
-was written.
+more routing room ahead of the global route stage.
+
+Trials of the first route alone on this tree stage's database (scratch
+scripts outside the flow, 4 threads, not adopted):
+
+* Less capacity held back on met2 over the whole die (adjustment 0.15 in
+  place of 0.25, the others as committed): overflow 68 against 102 (met2 54
+  against 74, met4 11 against 20), the route done in 19 minutes against 59,
+  worst setup slack +0.18 ns against +0.338 ns on the route's estimates. It
+  eases the band but does not clear it, and the repair's buffers come on
+  top.
+* ``set_global_routing_region_adjustment`` over the band (0.10 on met1 and
+  met2; 0.10 on met1 and 0 on met2 to met4) raised the band's capacity far
+  above its tracks (the router's table read -470% of reduction on met2), so
+  those routes meant nothing and were stopped.
