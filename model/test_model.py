@@ -156,25 +156,28 @@ def test_rx_delay_zero_means_512():
 
 
 def first_nonzero_x_next(blk_delay, frames):
-    # Build a steady envelope and a blocker estimate, then find when b reaches
-    # the reference former
+    # Build an envelope that alternates between 8192 and 0 and a blocker
+    # estimate, then find when b reaches the reference former
     model = XmcModel(lanes=3)
     cfg = Config(enable=1, blk_delay=blk_delay, tx_taps=[word(32767, 0)] + [0] * 15)
     tx_prev = 0
     for n in range(frames):
         result = model.frame(word(1000, 0), 0, tx_prev, cfg)
-        tx_prev = word(16384, 0)
+        tx_prev = word(16384, 0) if n % 2 == 0 else 0
         if result.x_next:
             return n, result.x_next
     return None
 
 
 def test_blocker_delay_one_and_zero_means_256():
-    # u first leaves the blocker as (62, 0) in frame 2 and is stored in frame 3,
-    # env is 8192 from frame 4, and rnd(62 * 8192, 16) = 8
+    # u first leaves the blocker as (62, 0) in frame 2 and is stored in frame 3.
+    # env is 8192 in frame 4 and in every second frame after it, 0 between, and
+    # its mean is 0 up to frame 4, so rnd(62 * 8192, 16) = 8. In frame 5 the
+    # mean is 8192 / 4 = 2048 and rnd(62 * -2048, 16) = -2.
     assert first_nonzero_x_next(1, 20) == (4, 8 << 12)
-    assert first_nonzero_x_next(2, 20) == (5, 8 << 12)
-    assert first_nonzero_x_next(0, 300) == (259, 8 << 12)
+    assert first_nonzero_x_next(2, 20) == (5, 0xFFE << 12)
+    frame, _ = first_nonzero_x_next(0, 300)
+    assert frame == 259
 
 
 def first_nonzero_env(tx_delay, frames):
@@ -326,13 +329,16 @@ def test_blocker_runs_in_bypass_and_buffer_keeps_order():
 # Reference former
 
 def test_reference_former_by_hand():
-    # b = 1000 - 3000j, env = 20000, REF_SHIFT = 16.
-    #   xI = rnd(20000000, 16) = floor(20032768 / 65536) = 305
-    #   xQ = rnd(-60000000, 16) = floor(-59967232 / 65536) = -916
-    # x_next packs I in 23:12 and Q in 11:0, so 305 << 12 | (4096 - 916).
+    # b = 1000 - 3000j, env = 20000 and its mean 12000, REF_SHIFT = 16.
+    #   xI = rnd(1000 * 8000, 16) = floor(8032768 / 65536) = 122
+    #   xQ = rnd(-3000 * 8000, 16) = floor(-23967232 / 65536) = -366
+    # x_next packs I in 23:12 and Q in 11:0, so 122 << 12 | (4096 - 366).
+    # The mean then moves by 1/256 of the deviation.
     model = XmcModel(lanes=3)
     model.cancel_previous = True
     model.env = 20000
+    model.env_mean = 12000 << 8
+    model.env_count = 256
     model.blocker_memory.words[255] = word(1000, -3000)
     model.blocker_memory.fill = 1
     cfg = Config(enable=1)
@@ -340,25 +346,71 @@ def test_reference_former_by_hand():
     result = model.frame(0, 0, 0, cfg)
     assert not result.cancel_start
     assert result.env == 20000
-    assert result.x_next == (305 << 12) | 3180
-    assert model.x_pending == (305, -916)
+    assert result.x_next == (122 << 12) | 3730
+    assert model.x_pending == (122, -366)
+    assert model.env_mean == (12000 << 8) + 8000
+    assert model.env_count == 256
 
     # The value enters X[0] at the start of the next frame
     model.frame(0, 0, 0, cfg)
-    assert line_after(model, 0) == (305, -916)
+    assert line_after(model, 0) == (122, -366)
     assert line_after(model, 1) == (0, 0)
 
 
-def test_reference_former_saturation():
-    # 32767 * 65535 / 65536 and -32768 * 65535 / 65536 clip to 2047 and -2048
+def test_envelope_mean_gain_by_frame_count():
+    # The start frame clears the mean, the next frame sets it to env, and its
+    # gain halves at every power of two of the count: 1/2 for counts 2 and 3,
+    # 1/4 for 4 to 7, and 1/256 from 256 on.
     model = XmcModel(lanes=3)
-    model.cancel_previous = True
-    model.env = 65535
-    model.blocker_memory.words[255] = word(32767, -32768)
-    model.blocker_memory.fill = 1
-    result = model.frame(0, 0, 0, Config(enable=1))
-    assert model.x_pending == (2047, -2048)
-    assert result.x_next == (2047 << 12) | 0x800
+    cfg = Config(enable=1)
+    model.env_mean = 777 << 8
+    model.env_count = 200
+    result = model.frame(0, 0, 0, cfg)
+    assert result.cancel_start
+    assert (model.env_mean, model.env_count) == (0, 1)
+
+    steps = [(1000, 1000 << 8, 2), (3000, 2000 << 8, 3), (2000, 2000 << 8, 4), (6000, 3000 << 8, 5)]
+    for env, mean, count in steps:
+        model.env = env
+        model.frame(0, 0, 0, cfg)
+        assert (model.env_mean, model.env_count) == (mean, count)
+
+    # At the last gain the mean moves by the deviation itself, in 1/256
+    model.env_count = 256
+    model.env = 4000
+    model.frame(0, 0, 0, cfg)
+    assert (model.env_mean, model.env_count) == ((3000 << 8) + 1000, 256)
+
+
+def test_envelope_mean_stays_in_range():
+    # 24 bits hold the mean at either end of the envelope and every gain
+    for count in (1, 2, 5, 100, 256):
+        for env, start in ((65535, 0), (0, (65535 << 8) + 255)):
+            model = XmcModel(lanes=3)
+            model.cancel_previous = True
+            model.env_mean = start
+            model.env_count = count
+            for _ in range(6000):
+                model.env = env
+                model.frame(0, 0, 0, Config(enable=1))
+                assert 0 <= model.env_mean < 1 << 24
+            assert model.env_mean >> 8 == env
+
+
+def test_reference_former_saturation():
+    # 32767 * 65535 / 65536 and -32768 * 65535 / 65536 clip to 2047 and -2048,
+    # and the other way round for the envelope at 0 below a mean of 65535
+    for env, mean, expected in ((65535, 0, (2047, -2048)), (0, 65535 << 8, (-2048, 2047))):
+        model = XmcModel(lanes=3)
+        model.cancel_previous = True
+        model.env = env
+        model.env_mean = mean
+        model.env_count = 256
+        model.blocker_memory.words[255] = word(32767, -32768)
+        model.blocker_memory.fill = 1
+        result = model.frame(0, 0, 0, Config(enable=1))
+        assert model.x_pending == expected
+        assert result.x_next == ((expected[0] & 0xFFF) << 12) | (expected[1] & 0xFFF)
 
 
 # Lanes and subtractor
@@ -737,16 +789,19 @@ def test_first_frames_by_hand():
     #   = 31008, u = 121 (accumulators given with 8 fraction bits here, the
     #   model holds 15). W[0] = t[0], y = rnd(32767 * 16384, 15) = 16384,
     #   env' = rnd(16384^2, 15) = 8192.
-    # Frame 4: b = u(2) = 62, env = 8192, x_next = rnd(62 * 8192, 16) = 8.
+    # Frame 4: b = u(2) = 62, env = 8192, and the envelope mean is still 0,
+    #   so x_next = rnd(62 * 8192, 16) = 8. The mean takes 1/4 of the
+    #   deviation (count 4) and becomes 2048.
     #   z = 879, d = 879, acc' = 31008 + (225024 >>> 4) = 45072, u = 176.
     # Frame 5: X[0] = 8, f = 16384 * 8, est = rnd(131072, 15) = 4, out = 996.
-    #   b = 121, x_next = rnd(121 * 8192, 16) = 15. The update operand X[1]
-    #   is still zero.
-    # Frame 6: X = {15, 8}, f = 16384 * 15, est = rnd(245760, 15) = 8,
-    #   out = 992. z = e[5] - u(5) = 996 - 227 gives s = +1 +1j, tap 0
+    #   b = 121, deviation 6144, x_next = rnd(121 * 6144, 16) = 11, and the
+    #   mean becomes 2048 + 6144 / 4 = 3584. The update operand X[1] is
+    #   still zero.
+    # Frame 6: X = {11, 8}, f = 16384 * 11, est = rnd(180224, 15) = 6,
+    #   out = 994. z = e[5] - u(5) = 996 - 227 gives s = +1 +1j, tap 0
     #   operand X[1] = 8, delta = rnd(8, 2) + j rnd(8, 2) = 2 + 2j, so
     #   word 0 = 16386 + 2j.
-    #   b = 176, x_next = rnd(176 * 8192, 16) = 22.
+    #   b = 176, deviation 4608, x_next = rnd(176 * 4608, 16) = 12.
     model = XmcModel(lanes=4)
     model.window_write(0, 0, word(16384, 0))
     cfg = Config(enable=1, adapt=1, mu_shift=2, tx_taps=[word(32767, 0)] + [0] * 15)
@@ -762,10 +817,11 @@ def test_first_frames_by_hand():
     assert [r.n for r in results] == list(range(7))
     assert [r.cancel_start for r in results] == [True] + [False] * 6
     assert [r.adapt for r in results] == [False] + [True] * 6
-    assert [r.out for r in results] == [0] + [word(1000, 0)] * 4 + [word(996, 0), word(992, 0)]
-    assert [r.est for r in results] == [0] * 5 + [word(4, 0), word(8, 0)]
+    assert [r.out for r in results] == [0] + [word(1000, 0)] * 4 + [word(996, 0), word(994, 0)]
+    assert [r.est for r in results] == [0] * 5 + [word(4, 0), word(6, 0)]
     assert [r.env for r in results] == [0] * 4 + [8192] * 3
-    assert [r.x_next >> 12 for r in results] == [0, 0, 0, 0, 8, 15, 22]
+    assert [r.x_next >> 12 for r in results] == [0, 0, 0, 0, 8, 11, 12]
+    assert model.env_mean >> 8 == 3584 + 4608 // 4
     assert model.coef(0, 0) == word(16386, 2)
     assert model.coef(0, 1) == 0
 

@@ -7,6 +7,7 @@ TAPS_PER_LANE = 16
 LANE_WORDS = 256
 GAIN_QUEUE_DEPTH = 4
 STAMP_MODULUS = 1024
+ENV_MEAN_SHIFT = 8
 
 # Quarter sine table, floor(2047 sin(2 pi r / 256) + 1/2) for r = 0..64
 QUARTER_SINE = (
@@ -228,6 +229,8 @@ class XmcModel:
         self.env = 0
 
         # Reference former and delay line
+        self.env_mean = 0
+        self.env_count = 0
         self.x_pending = (0, 0)
         self.line_i = [0] * (self.taps + 1)
         self.line_q = [0] * (self.taps + 1)
@@ -267,6 +270,8 @@ class XmcModel:
             "window": [join(*entry) for entry in self.window],
             "tx_read": join(*self.tx_read),
             "env": self.env,
+            "env_mean": self.env_mean,
+            "env_count": self.env_count,
             "x_pending": self.x_pending,
             "line": list(zip(self.line_i, self.line_q)),
             "rx_pointer": self.rx_memory.pointer,
@@ -361,6 +366,8 @@ class XmcModel:
             self.window = [(0, 0)] * TAPS_PER_LANE
             self.tx_read = (0, 0)
             self.env = 0
+            self.env_mean = 0
+            self.env_count = 0
             self.x_pending = (0, 0)
             self.line_i = [0] * (self.taps + 1)
             self.line_q = [0] * (self.taps + 1)
@@ -382,12 +389,17 @@ class XmcModel:
         env_used = self.env
         self.env = usat(rnd(y_i * y_i + y_q * y_q, 15), 16)
 
-        # Reference former on the previous envelope
+        # Reference former on the previous envelope less its running mean
+        deviation = env_used - (self.env_mean >> ENV_MEAN_SHIFT)
+        if self.env_count:
+            gear = min(ENV_MEAN_SHIFT, self.env_count.bit_length() - 1)
+            self.env_mean += deviation << (ENV_MEAN_SHIFT - gear)
+        self.env_count = min(self.env_count + 1, 1 << ENV_MEAN_SHIFT)
         ref_shift = cfg.ref_shift & 0x1F
         b_i, b_q = blocker
         self.x_pending = (
-            sat(rnd(b_i * env_used, ref_shift), 12),
-            sat(rnd(b_q * env_used, ref_shift), 12),
+            sat(rnd(b_i * deviation, ref_shift), 12),
+            sat(rnd(b_q * deviation, ref_shift), 12),
         )
 
         # Filter with the old words, then update them

@@ -19,7 +19,55 @@ module xmc_reference #(
 
   localparam int Positions = 16 * LANES + 1;
 
-  // Product b * env in carry-save form, I from frame cycle 8 and Q from
+  // Envelope less its running mean, which takes the copy of the blocker out
+  // of the reference, so that the LMS never learns what the extractor holds.
+  // The mean has 8 fraction bits. Its gain starts at 1 in the first frame
+  // after the start of the canceller and halves at every power of two of the
+  // frame count down to 1/256, so that it settles in tens of frames.
+  logic [23:0] env_mean;
+  logic [8:0]  env_count;
+  logic [16:0] deviation;
+  logic [3:0]  lift;
+  logic [24:0] mean_step;
+
+  xmc_adder #(
+    .WIDTH (17)
+  ) u_deviation (
+    .a        ({1'b0, env}),
+    .b        (~{1'b0, env_mean[23:8]}),
+    .carry_in (1'b1),
+    .sum      (deviation)
+  );
+
+  // Pick the gain from the frame count
+  always_comb begin
+    lift = 4'd0;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      if (env_count[bit_index]) begin
+        lift = 4'(8 - bit_index);
+      end
+    end
+  end
+
+  assign mean_step = 25'($signed(deviation)) << lift;
+
+  // Update the mean once the Q product has taken the deviation
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      env_mean <= 24'd0;
+      env_count <= 9'd0;
+    end else if (frame_busy && cancel && frame_cycle == 4'd9) begin
+      if (cancel_start) begin
+        env_mean <= 24'd0;
+        env_count <= 9'd1;
+      end else begin
+        env_mean <= env_mean + mean_step[23:0];
+        env_count <= env_count[8] ? env_count : env_count + 9'd1;
+      end
+    end
+  end
+
+  // Product b * deviation in carry-save form, I from frame cycle 8 and Q from
   // cycle 9 through one multiplier. b is recoded to radix-4 Booth digits. Each
   // row is 18 bits with its sign bit inverted, the sign extensions being
   // folded into one constant, and the +1 of a negated row sits in the free low
@@ -48,7 +96,7 @@ module xmc_reference #(
     assign one = factor_bits[2*index+1] ^ factor_bits[2*index];
     assign two = (factor_bits[2*index+2] && !factor_bits[2*index+1] && !factor_bits[2*index]) ||
                  (!factor_bits[2*index+2] && factor_bits[2*index+1] && factor_bits[2*index]);
-    assign selected = one ? {2'b00, env} : (two ? {1'b0, env, 1'b0} : 18'd0);
+    assign selected = one ? {deviation[16], deviation} : (two ? {deviation, 1'b0} : 18'd0);
     assign row = selected ^ {18{negate}};
     assign placed = ProductWidth'({!row[17], row[16:0]}) << (2 * index);
 
