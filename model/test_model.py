@@ -979,3 +979,78 @@ def test_lms_recovers_after_blocker_step(step_gain):
     print(f"blocker step to {step_gain} of its level at frame 8000, product left from frames "
           + ", ".join(f"{first}: {left:+.1f}" for first, left in zip(spans, lefts)) + " dB")
     assert lefts[-1] < -6.0
+
+
+# Events after the extractor has settled
+
+def event_outputs(lanes, blk_shift, mu_shift, frames, bypass, blocker_freq=0x0C0000, reset_at=None,
+                  step_at=None, step_gain=1.0, seed=1):
+    # The cancellation stream with the canceller off for the first bypass
+    # frames, and a core reset at frame reset_at, after which the sweep's 17
+    # frames run in bypass
+    taps, tx, clean, product = product_stream(seed, frames, blocker_freq, step_at=step_at, step_gain=step_gain)
+    shifts = (mu_shift << 24) | (13 << 16) | (18 << 8) | 11
+    configs = [Config.from_registers(ctrl=ctrl, tx_delay=2, rx_delay=20, blk_delay=4, shifts=shifts,
+                                     blocker=blk_shift, nco_freq=0x0C0000,
+                                     tx_taps=[word(int(h.real), int(h.imag)) for h in taps])
+               for ctrl in (0, 3)]
+    model = XmcModel(lanes=lanes)
+    outputs = []
+    for k in range(frames):
+        if k == reset_at:
+            model.core_reset()
+        if reset_at is not None and reset_at <= k < reset_at + 17:
+            model.sweeping = True
+        elif model.sweeping:
+            model.sweeping = False
+        received = clean[k] + product[k]
+        previous = tx[k - 1] if k else 0j
+        result = model.frame(word(clip(received.real), clip(received.imag)), 0,
+                             word(int(previous.real), int(previous.imag)), configs[k >= bypass])
+        out_i, out_q = split(result.out)
+        outputs.append(complex(out_i, out_q))
+    return outputs[20:], clean, product
+
+
+@pytest.mark.parametrize("lanes", [3, 5])
+def test_lms_recovers_after_core_reset(lanes):
+    # BLK_SHIFT 9, MU_SHIFT 4: 2500 frames in bypass, 6000 adapting, then a
+    # core reset with the canceller left on and 8000 frames more; the product
+    # left over the last 2000 frames before the reset and at the end
+    aligned, clean, product = event_outputs(lanes, 9, 4, 16500, 2500, reset_at=8500)
+    before = left_in_output(aligned, clean, product, 6480, 8480, 0x0C0000)
+    after = left_in_output(aligned, clean, product, len(aligned) - 2000, len(aligned), 0x0C0000)
+    print(f"LANES {lanes}, core reset: product left {before:+.1f} dB before, {after:+.1f} dB 8000 frames after")
+    assert before < -6.0
+    assert after < -6.0
+
+
+@pytest.mark.parametrize("lanes", [3, 5])
+def test_lms_recovers_after_blocker_step_at_long_time_constant(lanes):
+    # As the core reset test, with the blocker and product falling to half at
+    # frame 8500 instead of the reset
+    aligned, clean, product = event_outputs(lanes, 9, 4, 14500, 2500, step_at=8500, step_gain=0.5)
+    after = left_in_output(aligned, clean, product, len(aligned) - 2000, len(aligned), 0x0C0000)
+    print(f"LANES {lanes}, blocker step to half: product left {after:+.1f} dB 6000 frames after")
+    assert after < -6.0
+
+
+@pytest.mark.parametrize("lanes", [3, 5])
+def test_lms_cancels_blocker_100_hz_off_nco(lanes):
+    # BLK_SHIFT 6, the blocker 327.68 NCO steps (100 Hz) off, 500 frames in
+    # bypass and 6000 adapting. The extractor's lag leaves 0.008 of the
+    # blocker in z, which the reference no longer lets the taps learn.
+    aligned, clean, product = event_outputs(lanes, 6, 4, 6500, 500, blocker_freq=0x0C0000 + 327.68)
+    after = left_in_output(aligned, clean, product, len(aligned) - 2000, len(aligned), 0x0C0000 + 327.68)
+    print(f"LANES {lanes}, blocker 100 Hz off: product left {after:+.1f} dB")
+    assert after < -6.0
+
+
+@pytest.mark.parametrize("mu_shift", [4, 5])
+def test_lms_five_lanes_from_start(mu_shift):
+    # LANES 5, BLK_SHIFT 4, the canceller on from the first frame, 20000 frames
+    aligned, clean, product = event_outputs(5, 4, mu_shift, 20000, 0, seed=2)
+    after = left_in_output(aligned, clean, product, len(aligned) - 3000, len(aligned), 0x0C0000)
+    print(f"LANES 5, MU_SHIFT {mu_shift}: product left {after:+.1f} dB after 20000 frames")
+    assert after < -6.0
+

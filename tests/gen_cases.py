@@ -1614,6 +1614,13 @@ CANCEL_SHIFTS = shifts(11, 18, 13, 3)
 CANCEL_LIMIT_DB = 6.0
 CONTROL_LIMIT_DB = 20.0
 
+# Events after the extractor has settled: a blocker step and a core reset at
+# BLK_SHIFT 9, and a blocker 100 Hz off NCO_FREQ at BLK_SHIFT 6
+EVENT_SHIFTS = shifts(11, 18, 13, 4)
+EVENT_BLK_SHIFT = 9
+OFFSET_BLK_SHIFT = 6
+OFFSET_STEPS = 100 * (1 << 24) / 5.12e6
+
 
 class Leakage:
     """A blocker and its cross-modulation with the envelope of the block's own leakage model,
@@ -1624,26 +1631,28 @@ class Leakage:
         self.taps = taps
         self.step = 2 * math.pi * CANCEL_NCO / (1 << 24)
 
-    def block(self, count):
+    def block(self, count, offset=0.0, step_at=None, step_level=None):
         """count frames from an empty TX history: TX sample, TX cycle in the frame, received
-        word, clean value (blocker and noise) and product of each."""
+        word, clean value (blocker and noise), product and blocker phase of each. The blocker
+        is offset NCO steps above NCO_FREQ, and from frame step_at on, if given, its level,
+        and with it the product, is step_level instead of 6000."""
+        step = self.step + 2 * math.pi * offset / (1 << 24)
         tx = []
         frames = []
         for index in range(count):
             sample = complex(clip16(self.rng.gauss(0, 3000)), clip16(self.rng.gauss(0, 3000)))
             tx.append(sample)
             noise = complex(self.rng.gauss(0, 20), self.rng.gauss(0, 20))
-            blocker = 6000 * cmath.exp(1j * (self.step * index + 0.3))
+            level = step_level if step_at is not None and index >= step_at else 6000
+            blocker = level * cmath.exp(1j * (step * index + 0.3))
             leak = sum(h * tx[index - 5 - j] for j, h in enumerate(self.taps) if index - 5 - j >= 0) / 2048
             envelope = min(65535.0, abs(leak) ** 2 / 32768)
             product = 0.1 * blocker * envelope / 16384
             value = blocker + noise + product
             frames.append((word(sample.real, sample.imag), self.rng.randrange(FRAME),
-                           word(clip16(value.real), clip16(value.imag)), blocker + noise, product))
+                           word(clip16(value.real), clip16(value.imag)), blocker + noise, product,
+                           cmath.exp(1j * step * index)))
         return frames
-
-    def tone(self, index):
-        return cmath.exp(1j * self.step * index)
 
 
 def least_squares_taps(lanes, config, frames):
@@ -1653,7 +1662,7 @@ def least_squares_taps(lanes, config, frames):
     normal = [[0j] * size for _ in range(size)]
     right = [0j] * size
     previous = 0
-    for index, (tx, _, rx, _, _) in enumerate(frames):
+    for index, (tx, _, rx, *_) in enumerate(frames):
         result = model.frame(rx, 0, previous, config)
         previous = tx
         if not result.cancel:
@@ -1685,21 +1694,23 @@ def cancellation_case(lanes):
     edge = program(case, CASE_START + 1, config)
     edge = program(case, edge, [(CTRL, 3)])
 
-    def play(first, frames, measured, limit):
+    def play(first, frames, measured, limit, checks=()):
         edges = []
-        for index, (tx, offset, rx, _, _) in enumerate(frames):
+        for index, (tx, offset, rx, *_) in enumerate(frames):
             edge = first + FRAME * index
             case.sample(edge, rx, 0)
             case.tx_sample(edge + offset, tx)
             edges.append(edge)
 
-        # Measure the outputs of the last frames against the received samples they came from
-        power = 0.0
-        for index in range(len(frames) - measured, len(frames)):
-            source = index - CANCEL_RX_DELAY
-            case.clean(edges[index] + LATENCY, frames[source][3], leakage.tone(source))
-            power += abs(frames[source][4]) ** 2
-        case.reduction(edges[-1] + LATENCY + 1, power / measured, limit)
+        # Measure the outputs of the frames before each check against the received samples
+        # they came from, the last check at the end
+        for end in list(checks) + [len(frames)]:
+            power = 0.0
+            for index in range(end - measured, end):
+                source = index - CANCEL_RX_DELAY
+                case.clean(edges[index] + LATENCY, frames[source][3], frames[source][5])
+                power += abs(frames[source][4]) ** 2
+            case.reduction(edges[end - 1] + LATENCY + 1, power / measured, limit)
         return edges
 
     # Adapt from zero coefficients
@@ -1728,6 +1739,38 @@ def cancellation_case(lanes):
     first = first_frame(edge, release)
     case.note(first, f"{count} frames on the least-squares coefficients")
     edges = play(first, leakage.block(count), 1000, CONTROL_LIMIT_DB)
+
+    # Settle the extractor in bypass, adapt, then let the blocker and the product fall to half
+    settle, adapt, after = 2500, 6000, 6000
+    edge = edges[-1] + 2 * DRAIN
+    case.note(edge, f"core reset, BLK_SHIFT {EVENT_BLK_SHIFT}, MU_SHIFT 4, bypass")
+    release = case.core_reset(edge, 8)
+    edge = program(case, release + SWEEP_MAX + 16,
+                   [(BLOCKER, EVENT_BLK_SHIFT), (SHIFTS, EVENT_SHIFTS), (CTRL, 0)])
+    first = first_frame(edge, release)
+    frames = leakage.block(settle + adapt + after, step_at=settle + adapt + CANCEL_RX_DELAY, step_level=3000)
+    edges = play(first, frames, 2000, CANCEL_LIMIT_DB, checks=[settle + adapt])
+    program(case, after_frame(case, edges[settle]), [(CTRL, 3)])
+    case.note(edges[settle], f"{adapt} frames with adaptation after {settle} in bypass")
+    case.note(edges[settle + adapt], f"blocker and product to half, {after} frames")
+
+    # Reset the core with the canceller left on
+    count = 8000
+    edge = edges[-1] + 2 * DRAIN
+    case.note(edge, f"core reset with CTRL at 3, {count} frames")
+    release = case.core_reset(edge, 8)
+    first = first_frame(edge + 8, release)
+    edges = play(first, leakage.block(count), 2000, CANCEL_LIMIT_DB)
+
+    # A blocker 100 Hz off NCO_FREQ, after a short bypass
+    settle, count = 500, 6000
+    edge = edges[-1] + 2 * DRAIN
+    case.note(edge, f"core reset, BLK_SHIFT {OFFSET_BLK_SHIFT}, blocker 100 Hz off NCO_FREQ")
+    release = case.core_reset(edge, 8)
+    edge = program(case, release + SWEEP_MAX + 16, [(BLOCKER, OFFSET_BLK_SHIFT), (CTRL, 0)])
+    first = first_frame(edge, release)
+    edges = play(first, leakage.block(settle + count, offset=OFFSET_STEPS), 2000, CANCEL_LIMIT_DB)
+    program(case, after_frame(case, edges[settle]), [(CTRL, 3)])
     case.finish(edges[-1] + LATENCY + 8)
     return case
 
