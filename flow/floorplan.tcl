@@ -224,6 +224,21 @@ for {set i 0} {$i < $lanes} {incr i} {
   }
 }
 
+# Keep cells out of a strip of the central channel north of each lower lane
+# memory, above the row of its read registers. The channel's east-west nets
+# run along this strip to the units south of it, and the place stage's
+# repair buffers piled into it (0.37 of its area against 0.05 in the
+# channel's middle), which left global routing over capacity there.
+set strips 0
+for {set i 1} {$i < $lanes} {incr i 2} {
+  set box [$lane_macro($i) getBBox]
+  set y0 [expr {[$box yMax] / double($dbu) + $macro_halo + $strip_clearance}]
+  odb::dbBlockage_create $block [$box xMin] [expr {round($y0 * $dbu)}] \
+    [$box xMax] [expr {round(($y0 + $strip_depth) * $dbu)}]
+  incr strips
+}
+puts "floorplan: $strips placement blockages north of the lower lane memories"
+
 # Remove rows under the halos and rows too short for a tap
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
@@ -405,6 +420,28 @@ puts "floorplan: [llength $placed_ports] pins placed"
 
 # Well taps
 tapcell -tapcell_master $tap_master -distance $tap_distance
+
+# Remove the taps that reach into the hard blockages, which no cell will need
+# and which the placement checks would take for cells placed in a blockage
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] \
+      && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "floorplan: $removed taps removed under placement blockages"
 
 # Save
 write_db $build_dir/2_1_floorplan.odb

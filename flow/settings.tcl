@@ -36,6 +36,8 @@ set tx_column_share 0.45
 set lane_south_share 0.30
 set mouth_depth 30.0
 set mouth_gap_max 250.0
+set strip_clearance 8.0
+set strip_depth 100.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
 
