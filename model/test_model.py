@@ -338,6 +338,7 @@ def test_reference_former_by_hand():
     model.cancel_previous = True
     model.env = 20000
     model.env_mean = 12000 << 8
+    model.env_fast = 12000 << 5
     model.env_count = 256
     model.blocker_memory.words[255] = word(1000, -3000)
     model.blocker_memory.fill = 1
@@ -377,9 +378,32 @@ def test_envelope_mean_gain_by_frame_count():
 
     # At the last gain the mean moves by the deviation itself, in 1/256
     model.env_count = 256
+    model.env_fast = 3000 << 5
     model.env = 4000
     model.frame(0, 0, 0, cfg)
     assert (model.env_mean, model.env_count) == ((3000 << 8) + 1000, 256)
+
+
+def test_envelope_mean_restarts_on_level_change():
+    # From a count of 64 on, the mean restarts from the fast mean (gain 1/32)
+    # when that is more than twice the mean plus 8, or less than half of it
+    # less 4; the count then goes back to 32.
+    cases = [
+        (100, 1000, 2100, 2100, (2100 << 8, 32)),
+        (100, 1000, 2008, 2008, ((1000 << 8) + (1008 << 2), 101)),
+        (63, 1000, 2100, 2100, ((1000 << 8) + (1100 << 3), 64)),
+        (256, 1000, 495, 495, (495 << 8, 32)),
+        (256, 1000, 496, 496, ((1000 << 8) - 504, 256)),
+    ]
+    for count, slow, fast, env, expected in cases:
+        model = XmcModel(lanes=3)
+        model.cancel_previous = True
+        model.env_count = count
+        model.env_mean = slow << 8
+        model.env_fast = fast << 5
+        model.env = env
+        model.frame(0, 0, 0, Config(enable=1))
+        assert (model.env_mean, model.env_count) == expected, (count, slow, fast)
 
 
 def test_envelope_mean_stays_in_range():
@@ -845,14 +869,18 @@ def test_long_run_speed():
 
 # Cancellation of a product 30 dB below the blocker
 
-def product_stream(seed, frames, blocker_freq, lag=5, step_at=None, step_gain=1.0):
+def product_stream(seed, frames, blocker_freq, lag=5, step_at=None, step_gain=1.0, tx_gap=None):
     # r = B + v + 0.1 B env / 16384, env from the block's own leakage model of
     # the programmed taps, lag samples back; from frame step_at on, if given,
-    # the blocker, and with it the product, is step_gain times its level
+    # the blocker, and with it the product, is step_gain times its level; the
+    # TX samples of the frames in range tx_gap, if given, are zero
     rng = random.Random(seed)
     taps = [complex(round(rng.gauss(0, 3000 * math.exp(-j / 3))), round(rng.gauss(0, 3000 * math.exp(-j / 3))))
             for j in range(16)]
     tx = [complex(round(rng.gauss(0, 3000)), round(rng.gauss(0, 3000))) for _ in range(frames)]
+    if tx_gap is not None:
+        for k in tx_gap:
+            tx[k] = 0j
     clean = []
     product = []
     for k in range(frames):
@@ -984,11 +1012,12 @@ def test_lms_recovers_after_blocker_step(step_gain):
 # Events after the extractor has settled
 
 def event_outputs(lanes, blk_shift, mu_shift, frames, bypass, blocker_freq=0x0C0000, reset_at=None,
-                  step_at=None, step_gain=1.0, seed=1):
+                  step_at=None, step_gain=1.0, seed=1, tx_gap=None):
     # The cancellation stream with the canceller off for the first bypass
     # frames, and a core reset at frame reset_at, after which the sweep's 17
     # frames run in bypass
-    taps, tx, clean, product = product_stream(seed, frames, blocker_freq, step_at=step_at, step_gain=step_gain)
+    taps, tx, clean, product = product_stream(seed, frames, blocker_freq, step_at=step_at, step_gain=step_gain,
+                                              tx_gap=tx_gap)
     shifts = (mu_shift << 24) | (13 << 16) | (18 << 8) | 11
     configs = [Config.from_registers(ctrl=ctrl, tx_delay=2, rx_delay=20, blk_delay=4, shifts=shifts,
                                      blocker=blk_shift, nco_freq=0x0C0000,
@@ -1052,5 +1081,21 @@ def test_lms_five_lanes_from_start(mu_shift):
     aligned, clean, product = event_outputs(5, 4, mu_shift, 20000, 0, seed=2)
     after = left_in_output(aligned, clean, product, len(aligned) - 3000, len(aligned), 0x0C0000)
     print(f"LANES 5, MU_SHIFT {mu_shift}: product left {after:+.1f} dB after 20000 frames")
+    assert after < -6.0
+
+
+@pytest.mark.parametrize("lanes", [3, 5])
+def test_lms_recovers_after_tx_gap(lanes):
+    # BLK_SHIFT 10, MU_SHIFT 4: 6000 frames in bypass, 12000 adapting, then no
+    # TX for 2000 frames. The envelope's mean restarts when the TX returns, so
+    # the reference holds no copy of the blocker while the extractor takes up
+    # the product's mean again; the product left over the 1000 frames after
+    # the TX returns.
+    gap = range(18000, 20000)
+    aligned, clean, product = event_outputs(lanes, 10, 4, 21020, 6000, tx_gap=gap)
+    before = left_in_output(aligned, clean, product, 15980, 17980, 0x0C0000)
+    after = left_in_output(aligned, clean, product, 19980, 20980, 0x0C0000)
+    print(f"LANES {lanes}, TX gap: product left {before:+.1f} dB before, {after:+.1f} dB after it")
+    assert before < -6.0
     assert after < -6.0
 

@@ -8,6 +8,9 @@ LANE_WORDS = 256
 GAIN_QUEUE_DEPTH = 4
 STAMP_MODULUS = 1024
 ENV_MEAN_SHIFT = 8
+ENV_FAST_SHIFT = 5
+ENV_RESTART_COUNT = 64
+ENV_COUNT_LIMIT = 256
 
 # Quarter sine table, floor(2047 sin(2 pi r / 256) + 1/2) for r = 0..64
 QUARTER_SINE = (
@@ -230,6 +233,7 @@ class XmcModel:
 
         # Reference former and delay line
         self.env_mean = 0
+        self.env_fast = 0
         self.env_count = 0
         self.x_pending = (0, 0)
         self.line_i = [0] * (self.taps + 1)
@@ -271,6 +275,7 @@ class XmcModel:
             "tx_read": join(*self.tx_read),
             "env": self.env,
             "env_mean": self.env_mean,
+            "env_fast": self.env_fast,
             "env_count": self.env_count,
             "x_pending": self.x_pending,
             "line": list(zip(self.line_i, self.line_q)),
@@ -367,6 +372,7 @@ class XmcModel:
             self.tx_read = (0, 0)
             self.env = 0
             self.env_mean = 0
+            self.env_fast = 0
             self.env_count = 0
             self.x_pending = (0, 0)
             self.line_i = [0] * (self.taps + 1)
@@ -390,11 +396,20 @@ class XmcModel:
         self.env = usat(rnd(y_i * y_i + y_q * y_q, 15), 16)
 
         # Reference former on the previous envelope less its running mean
-        deviation = env_used - (self.env_mean >> ENV_MEAN_SHIFT)
-        if self.env_count:
-            gear = min(ENV_MEAN_SHIFT, self.env_count.bit_length() - 1)
-            self.env_mean += deviation << (ENV_MEAN_SHIFT - gear)
-        self.env_count = min(self.env_count + 1, 1 << ENV_MEAN_SHIFT)
+        slow = self.env_mean >> ENV_MEAN_SHIFT
+        fast = self.env_fast >> ENV_FAST_SHIFT
+        deviation = env_used - slow
+        self.env_fast += env_used - fast
+
+        # Restart the mean from the fast one when the envelope's level moves
+        if self.env_count >= ENV_RESTART_COUNT and (fast > 2 * slow + 8 or 2 * fast + 8 < slow):
+            self.env_mean = self.env_fast << (ENV_MEAN_SHIFT - ENV_FAST_SHIFT)
+            self.env_count = 32
+        else:
+            if self.env_count:
+                gear = min(ENV_MEAN_SHIFT, self.env_count.bit_length() - 1)
+                self.env_mean += deviation << (ENV_MEAN_SHIFT - gear)
+            self.env_count = min(self.env_count + 1, ENV_COUNT_LIMIT)
         ref_shift = cfg.ref_shift & 0x1F
         b_i, b_q = blocker
         self.x_pending = (

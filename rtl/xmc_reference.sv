@@ -23,12 +23,18 @@ module xmc_reference #(
   // of the reference, so that the LMS never learns what the extractor holds.
   // The mean has 8 fraction bits. Its gain starts at 1 in the first frame
   // after the start of the canceller and halves at every power of two of the
-  // frame count down to 1/256, so that it settles in tens of frames.
+  // frame count down to 1/256. A fast mean of gain 1/32 restarts it at count
+  // 32 when the envelope's level moves by more than a factor of two.
   logic [23:0] env_mean;
+  logic [20:0] env_fast;
   logic [8:0]  env_count;
   logic [16:0] deviation;
   logic [3:0]  lift;
   logic [24:0] mean_step;
+  logic [15:0] fast_level;
+  logic [15:0] slow_level;
+  logic [20:0] fast_next;
+  logic        restart;
 
   xmc_adder #(
     .WIDTH (17)
@@ -51,17 +57,32 @@ module xmc_reference #(
 
   assign mean_step = 25'($signed(deviation)) << lift;
 
-  // Update the mean once the Q product has taken the deviation
+  // Compare the fast and slow levels
+  assign fast_level = env_fast[20:5];
+  assign slow_level = env_mean[23:8];
+  assign fast_next = env_fast + {5'd0, env} - {5'd0, fast_level};
+  assign restart = env_count[8:6] != 3'd0 &&
+                   ({2'd0, fast_level} > {1'b0, slow_level, 1'b0} + 18'd8 ||
+                    {1'b0, fast_level, 1'b0} + 18'd8 < {2'd0, slow_level});
+
+  // Update the means once the Q product has taken the deviation
   always_ff @(posedge clk) begin
     if (core_rst) begin
       env_mean <= 24'd0;
+      env_fast <= 21'd0;
       env_count <= 9'd0;
     end else if (frame_busy && cancel && frame_cycle == 4'd9) begin
       if (cancel_start) begin
         env_mean <= 24'd0;
+        env_fast <= 21'd0;
         env_count <= 9'd1;
+      end else if (restart) begin
+        env_mean <= {fast_next, 3'd0};
+        env_fast <= fast_next;
+        env_count <= 9'd32;
       end else begin
         env_mean <= env_mean + mean_step[23:0];
+        env_fast <= fast_next;
         env_count <= env_count[8] ? env_count : env_count + 9'd1;
       end
     end

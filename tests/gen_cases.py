@@ -1631,16 +1631,18 @@ class Leakage:
         self.taps = taps
         self.step = 2 * math.pi * CANCEL_NCO / (1 << 24)
 
-    def block(self, count, offset=0.0, step_at=None, step_level=None):
+    def block(self, count, offset=0.0, step_at=None, step_level=None, tx_step=None):
         """count frames from an empty TX history: TX sample, TX cycle in the frame, received
         word, clean value (blocker and noise), product and blocker phase of each. The blocker
         is offset NCO steps above NCO_FREQ, and from frame step_at on, if given, its level,
-        and with it the product, is step_level instead of 6000."""
+        and with it the product, is step_level instead of 6000. From frame tx_step[0] on, if
+        given, the TX samples are tx_step[1] times their level."""
         step = self.step + 2 * math.pi * offset / (1 << 24)
         tx = []
         frames = []
         for index in range(count):
-            sample = complex(clip16(self.rng.gauss(0, 3000)), clip16(self.rng.gauss(0, 3000)))
+            scale = tx_step[1] if tx_step is not None and index >= tx_step[0] else 1.0
+            sample = complex(clip16(scale * self.rng.gauss(0, 3000)), clip16(scale * self.rng.gauss(0, 3000)))
             tx.append(sample)
             noise = complex(self.rng.gauss(0, 20), self.rng.gauss(0, 20))
             level = step_level if step_at is not None and index >= step_at else 6000
@@ -1695,6 +1697,7 @@ def cancellation_case(lanes):
     edge = program(case, edge, [(CTRL, 3)])
 
     def play(first, frames, measured, limit, checks=()):
+        # checks holds the ends of earlier measurements, or (end, measured) pairs
         edges = []
         for index, (tx, offset, rx, *_) in enumerate(frames):
             edge = first + FRAME * index
@@ -1704,13 +1707,14 @@ def cancellation_case(lanes):
 
         # Measure the outputs of the frames before each check against the received samples
         # they came from, the last check at the end
-        for end in list(checks) + [len(frames)]:
+        for check in list(checks) + [len(frames)]:
+            end, span = check if isinstance(check, tuple) else (check, measured)
             power = 0.0
-            for index in range(end - measured, end):
+            for index in range(end - span, end):
                 source = index - CANCEL_RX_DELAY
                 case.clean(edges[index] + LATENCY, frames[source][3], frames[source][5])
                 power += abs(frames[source][4]) ** 2
-            case.reduction(edges[end - 1] + LATENCY + 1, power / measured, limit)
+            case.reduction(edges[end - 1] + LATENCY + 1, power / span, limit)
         return edges
 
     # Adapt from zero coefficients
@@ -1754,13 +1758,15 @@ def cancellation_case(lanes):
     case.note(edges[settle], f"{adapt} frames with adaptation after {settle} in bypass")
     case.note(edges[settle + adapt], f"blocker and product to half, {after} frames")
 
-    # Reset the core with the canceller left on
-    count = 8000
+    # Reset the core with the canceller left on, then lower the TX level by 10 dB
+    count, settle, after = 8000, 1000, 2000
     edge = edges[-1] + 2 * DRAIN
     case.note(edge, f"core reset with CTRL at 3, {count} frames")
     release = case.core_reset(edge, 8)
     first = first_frame(edge + 8, release)
-    edges = play(first, leakage.block(count), 2000, CANCEL_LIMIT_DB)
+    frames = leakage.block(count + settle + after, tx_step=(count, 10 ** -0.5))
+    edges = play(first, frames, after, CANCEL_LIMIT_DB, checks=[(count, 2000)])
+    case.note(edges[count], f"TX level 10 dB lower, {after} frames measured after {settle}")
 
     # A blocker 100 Hz off NCO_FREQ, after a short bypass
     settle, count = 500, 6000
