@@ -303,36 +303,41 @@ requirements and the changed plan, with the cases worked numerically.
    * - X4
      - A blocker 5 to 20 Hz off ``NCO_FREQ`` at ``BLK_SHIFT`` 10: the
        one-pole loop lags, the lag stays in ``z``, and the taps learn it
-       (residual 440 to 1560 LSB against 17 on frequency).
+       through the blocker copy that the mean envelope puts in the
+       reference (residual 440 to 1560 LSB against 17 on frequency; 100 Hz
+       off at ``BLK_SHIFT`` 4, the product left -9.7 to +4.7 dB).
      - serious
-     - None in the design: the requirements give a one-pole accumulator, and
-       a frequency loop would be a new function. The plan gives the lag as a
-       function of the offset and ``BLK_SHIFT``, so that ``BLK_SHIFT`` is set
-       for the expected offset.
-     - Model test with the blocker 20 Hz off at ``BLK_SHIFT`` 4: the product
-       ends 12.2 dB below its power. Model test of the lag alone (a blocker
-       without product, 200 Hz off at ``BLK_SHIFT`` 6, 61 Hz off at 8, 20 Hz
-       off at 10): the blocker left in ``z`` is the plan's figure within 1%.
-       The product is not measured at offsets above 20 Hz.
+     - The reference former takes the envelope's running mean out of the
+       reference, so the reference holds no copy of the blocker and the
+       taps cannot learn the lag. The lag itself remains, as the plan
+       states it, because the requirements give a one-pole accumulator.
+     - Bench run ``cancellation``, blocker 100 Hz off at ``BLK_SHIFT`` 6:
+       -11.12 dB against the 6 dB limit (the model before the change:
+       +4.72 dB). Model tests at ``LANES`` 3 and 5 with the blocker 100 Hz
+       off, and 20 Hz off at ``BLK_SHIFT`` 4. Model test of the lag alone
+       (200 Hz off at ``BLK_SHIFT`` 6, 61 Hz off at 8, 20 Hz off at 10):
+       the blocker left in ``z`` is the plan's figure within 1%.
    * - X5
      - A gain step, a core reset or the start of the canceller at
        ``BLK_SHIFT`` 10: adaptation resumes while ``z`` still holds the rest
-       of the blocker step, and the coefficients move away for thousands of
-       frames.
+       of the blocker step, the taps learn it through the blocker copy in
+       the reference, and the product stays above its own power for tens of
+       thousands of frames (+0.7 to +3.0 dB 20,000 frames after a core
+       reset, +5.0 to +12.9 dB after the blocker falls to half).
      - serious
-     - None in the design: a settling hold on adaptation would be a new
-       function. The plan states the trade-off, which is small where
-       ``2^BLK_SHIFT`` frames is short against the LMS's settling.
-     - Bench run ``gain_queue`` checks every output bit for bit across gain
-       steps with adaptation on. Model tests: the rest of a blocker step in
-       ``z`` falls by e^-1 a time constant (0.365 after ``2^BLK_SHIFT``
-       frames at ``BLK_SHIFT`` 6); and a step of the blocker to half its
-       level at ``BLK_SHIFT`` 4 and ``MU_SHIFT`` 3 leaves the product at -5.1
-       and -5.0 dB of its power in the two spans of 2000 frames after the
-       step, against -16.5 dB before it, and -12.3 dB from 4000 frames on,
-       so the loss is the LMS's own settling and not the extractor's; to 1.5
-       times its level, -11.8 and -13.9 dB, then -12.3 dB. The bench
-       measures no step.
+     - The same change as X4. While the rest of the step is large, the
+       signs of ``z`` follow it and the LMS makes little progress, but it
+       learns none of it, so it settles about ``2^BLK_SHIFT`` frames plus
+       its own settling time after the step, as the plan states.
+     - Bench run ``cancellation`` at ``BLK_SHIFT`` 9: -19.58 dB 6,000 frames
+       after the blocker falls to half and -13.94 dB 8,000 frames after a
+       core reset (the model before the change: +5.55 and +0.94 dB). Model
+       tests at ``LANES`` 3 and 5 on the same events, and the step of the
+       blocker to half and to 1.5 times its level at ``BLK_SHIFT`` 4. Bench
+       run ``gain_queue`` checks every output bit for bit across gain steps
+       with adaptation on. Model test of the rest of a step in ``z``: it
+       falls by e^-1 a time constant (0.365 after ``2^BLK_SHIFT`` frames at
+       ``BLK_SHIFT`` 6).
    * - X6
      - A full-scale blocker on an axis needs ``a`` above 32767, so the
        accumulator saturates and leaves about 17 LSB of blocker in ``z``.
@@ -358,13 +363,14 @@ requirements and the changed plan, with the cases worked numerically.
    * - X9
      - The plan said that the accumulator leaves the product in ``z``. The
        product's mean lies at the blocker frequency, so the accumulator takes
-       it out, and the LMS can build the same term through the mean of the
+       it out, and the LMS could build the same term through the mean of the
        reference.
      - minor
-     - The plan states what the accumulator takes out and that the two loops
-       share that component, whose split moves slowly while the output
-       depends on the sum.
-     - Run ``cancellation`` measures the output, not the split.
+     - The plan states what the accumulator takes out. The reference no
+       longer carries the envelope's mean (X4, X5), so that term belongs to
+       the accumulator alone.
+     - Run ``cancellation`` measures the output, with the best-fitting
+       blocker tone taken out.
    * - X10
      - The first layout of the change (runs/024): the error register fed a
        16-bit comparison with the estimate register and then the sign copies
@@ -379,3 +385,103 @@ requirements and the changed plan, with the cases worked numerically.
        which differs from ``out - u`` only where the output saturates.
      - Bench run ``saturation`` (58 frames where the two forms differ, bit for
        bit with the model); the global route of the next layout (runs/024).
+
+Reference less the envelope's running mean
+------------------------------------------
+
+The mend of X4 and X5 takes the envelope's running mean out of the
+reference. The changed plan (Reference former, and the trade-off bullets of
+the Blocker extractor) was reviewed in the same way, by two readings that
+had only the requirements and the plan and that worked the cases on frame
+models of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - After its first frames the mean follows the envelope only at 1/256 a
+       frame. A change of TX level (10 dB down, or the TX stream stopping
+       for 2000 frames and resuming) puts a copy of the blocker back into
+       the reference for about 1000 frames while ``z`` holds the step of the
+       product's mean, and the LMS learns it: 2 to 5 dB of product left for
+       thousands of frames at ``BLK_SHIFT`` 10, against 9 to 13 dB with the
+       exact mean.
+     - serious
+     - A fast mean of gain 1/32 runs beside the mean, and the mean restarts
+       from it at a count of 32 when the two differ by more than a factor of
+       two. A hold of adaptation while the mean settles gained a further 1
+       to 4 dB after the step in the model, but it would stop adaptation in
+       every cancel run shorter than its length, so it is not taken.
+     - Model test of a 2000-frame TX gap at ``BLK_SHIFT`` 10, ``LANES`` 3
+       and 5: -11.2 and -10.3 dB over the 1000 frames after it (without the
+       restart -3.3 and -3.1 dB). Bench run ``cancellation``: -16.18 dB over
+       frames 1000 to 3000 after the TX level falls by 10 dB. By-hand model
+       tests of the restart thresholds.
+   * - M2
+     - The count runs from the start frame, but the envelope is zero until
+       frame ``TX_DELAY + 2``, so at a long TX delay the gain had reached
+       1/256 before the first envelope. At ``TX_DELAY`` 300 the mean was 45%
+       low 200 frames after the first envelope.
+     - minor
+     - The restart of M1 takes the first envelope once the count has passed
+       64, and the plan states the settling from the first envelope.
+     - Model test at ``TX_DELAY`` 300: the mean is within 10% of the
+       average envelope 200 frames after the first one (3793 against 3805;
+       without the restart 2169). Bench runs ``long_delays`` and
+       ``tx_timing``, where the restart takes the first envelope, bit for
+       bit with the model.
+   * - M3
+     - The new names ``m``, ``c``, ``p``, ``v`` and ``k`` each had another
+       meaning in the frame algorithm (the leakage sum, the oscillator, the
+       line position, the operator argument, the tap index), and the number
+       formats gave ``m`` 24 bits where the leakage sum needs 37.
+     - minor
+     - The plan names them ``mean``, ``fast``, ``count``, ``dev``, ``prod``
+       and ``gear``, and gives the formats of ``prod`` and ``fast``.
+     - Not applicable.
+   * - M4
+     - The step figures in the trade-off bullet (21.7 and 18.1 dB) depended
+       on settings that the bullet did not give.
+     - minor
+     - The bullet states the settling time as a function of the step, the
+       product and ``BLK_SHIFT``; the figures stay in the model test of the
+       blocker step, which gives its settings.
+     - Model tests of the blocker step at ``BLK_SHIFT`` 4 and 9.
+   * - M5
+     - A blocker off ``NCO_FREQ`` leaves the loop's lag in ``z``, which
+       raises the product left once it is comparable with the product, not
+       only the LMS's settling: 200 Hz off at ``BLK_SHIFT`` 8 left about
+       -5 dB.
+     - serious
+     - None in the design: the requirements give a one-pole accumulator.
+       The plan gives the bound on ``BLK_SHIFT`` for an offset (the lag at
+       most a quarter of the product's level against the blocker).
+     - Bench run ``cancellation``, 100 Hz off at ``BLK_SHIFT`` 6, which is
+       the bound: -11.12 dB. Model tests 100 Hz off at ``LANES`` 3 and 5.
+   * - M6
+     - At ``BLK_SHIFT`` 10 to 12 the LMS waits until the rest of a blocker
+       step in ``z`` has fallen below the product: after a core reset at
+       ``BLK_SHIFT`` 12 about -2 dB for 12,000 frames, and -19 dB only after
+       16,000. The plan had given about ``2^BLK_SHIFT`` frames.
+     - serious
+     - None in the design. The plan gives the settling time,
+       ``ln(step / product) 2^BLK_SHIFT`` frames plus the LMS's own, 3.5
+       time constants for a product 30 dB below the blocker. A gain
+       schedule for the accumulator after a reset or a bank change would
+       shorten it and is not part of this change.
+     - Bench run ``cancellation``: -13.94 dB 8,000 frames after a core reset
+       at ``BLK_SHIFT`` 9. Model tests of the core reset at ``BLK_SHIFT`` 9,
+       ``LANES`` 3 and 5.
+   * - M7
+     - The requirements describe the reference former as multiplying the
+       blocker by the envelope, and the plan did not record that it now
+       takes the envelope's mean out.
+     - minor
+     - The plan's Reference former states the departure and its reason.
+     - Not applicable.

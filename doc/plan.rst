@@ -23,7 +23,7 @@ Data flow
    tx_data -> TX delay (512x32) -> 16-sample window -> leakage model -> |y|^2 = env
                                                                               |
    error z -> mix down (NCO) -> one-pole accumulator                          |
-           -> mix up -> u -> blocker buffer (256x32) -> b -------------> b x env
+           -> mix up -> u -> blocker buffer (256x32) -> b ------> b x (env - mean)
                                                                               |
                                          12-bit reference x -> delay line (flops)
                                                                               |
@@ -56,8 +56,8 @@ Data flow
      - 256x32
    * - Reference former
      - ``xmc_reference``
-     - Multiplies blocker by envelope, normalizes to 12-bit I/Q and keeps the
-       delay line of ``16 * LANES + 1`` samples
+     - Multiplies blocker by the envelope less its running mean, normalizes
+       to 12-bit I/Q and keeps the delay line of ``16 * LANES + 1`` samples
      - none
    * - Adaptive FIR lane
      - ``xmc_lane`` (``LANES`` copies)
@@ -95,6 +95,14 @@ RTL share.
      - 16-bit signed I and Q
    * - Envelope ``env``
      - 16-bit unsigned
+   * - Envelope means ``mean`` and ``fast``
+     - 24-bit unsigned (8 fraction bits) and 21-bit unsigned (5 fraction bits)
+   * - Envelope deviation ``dev``
+     - 17-bit signed
+   * - Reference product ``prod``
+     - 32-bit signed
+   * - Mean frame count ``count``
+     - 9-bit unsigned, 0 to 256
    * - NCO phase
      - 24-bit unsigned
    * - Local oscillator ``lo`` (``c`` = cosine, ``s`` = sine)
@@ -256,8 +264,10 @@ extractor's own estimate ``u`` of the blocker in it (see Subtractor). The
 accumulator integrates ``z``, so it settles where ``z`` holds nothing
 at the blocker frequency. That takes the blocker out of ``z``, together with
 the mean of the product (the blocker times the mean envelope), and leaves the
-varying product for the LMS. ``phase``, ``acc`` and ``u`` are cleared by the
-core reset.
+varying product for the LMS. Because the reference former takes the mean out
+of the envelope, the settled reference holds no copy of the blocker, and the
+LMS learns neither the blocker nor the product's mean. ``phase``, ``acc`` and
+``u`` are cleared by the core reset.
 
 1. ``b =`` the blocker buffer read of this frame. The buffer then stores ``u``.
 2. ``z =`` the error register.
@@ -284,21 +294,23 @@ The accumulator is a loop of one pole with a time constant of about
 
 - A blocker that is ``f`` off ``NCO_FREQ`` turns at baseband, and the loop
   follows it with an error of about ``2 pi f 2^BLK_SHIFT / 5.12 MHz`` of the
-  blocker, which stays in ``z`` and which the LMS takes for product. For
-  20 Hz that is 0.025 of the blocker at ``BLK_SHIFT`` 10 and 0.0016 at 6.
+  blocker, which stays in ``z``. For 20 Hz that is 0.025 of the blocker at
+  ``BLK_SHIFT`` 10 and 0.0016 at 6. The reference does not correlate with
+  it, so the taps do not learn it, but it takes part in the signs of ``z``
+  and raises the product left once it is comparable with the product. Set
+  ``BLK_SHIFT`` so that the error is at most a quarter of the product's
+  level against the blocker. For a product 30 dB below the blocker that is
+  ``BLK_SHIFT`` 6 or less at 100 Hz and 5 or less at 200 Hz.
 - After a step of the blocker (a gain change, a core reset, the start of the
   canceller) ``z`` holds the rest of the step, falling by e^-1 every
   ``2^BLK_SHIFT`` frames, and adaptation resumes one frame after a bank
-  change. Where ``2^BLK_SHIFT`` frames is short against the LMS's own
-  settling (thousands of frames at ``MU_SHIFT`` 3 to 5) the extractor adds
-  little to the loss after a step; the LMS's own loss remains. In the
-  model, with the product 30 dB below the blocker, ``BLK_SHIFT`` 4 and
-  ``MU_SHIFT`` 3, a step of the blocker to half its level raised the product
-  left from 16.5 dB below its power to 5 dB below for about 4000 frames.
-- The reference carries the blocker times the mean envelope too, so the LMS
-  can build the same term that the accumulator absorbs. The two loops share
-  that one component, whose split between them moves slowly. The output
-  depends only on their sum.
+  change. While the rest is large against the product, the signs of ``z``
+  follow it and the LMS makes little progress. It therefore settles about
+  ``ln(step / product) 2^BLK_SHIFT`` frames after the step plus its own
+  settling time (thousands of frames at ``MU_SHIFT`` 3 to 5). After a core
+  reset with the product 30 dB below the blocker that is 3.5 time constants,
+  about 3,600 frames at ``BLK_SHIFT`` 10 and 14,000 at 12. A change of TX
+  level is such a step too, because the product's mean moves with it.
 - A full-scale blocker on an axis needs ``a`` slightly above 32767 (``a`` is
   the blocker times 2048/2047). The accumulator then saturates and leaves about
   17 LSB of blocker in ``z``.
@@ -306,14 +318,45 @@ The accumulator is a loop of one pole with a time constant of about
 Reference former (cancel frames)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``p = b * env`` for I and Q (a signed by unsigned product), and
-``x_next = sat_12(rnd(p, REF_SHIFT))``. ``x_next`` enters position 0 of the
+The former multiplies the blocker by the envelope less its running mean, so
+that the reference holds the varying product only. The requirements describe
+the product of blocker and envelope; the envelope's mean is taken out
+because ``b * mean(env)`` is a copy of the blocker, which the taps would
+learn from any blocker left in ``z``.
+
+The running mean ``mean`` has a gain that starts at 1 and halves at every
+power of two of the frame count ``count`` down to 1/256, so that it then
+follows the envelope with a time constant of 256 frames. A fast mean
+``fast`` of gain 1/32 runs beside it. When the envelope's level moves by
+more than a factor of two (a change of TX level, the TX stream stopping or
+resuming, or the first envelope after a long TX delay), ``mean`` restarts
+from ``fast`` at a count of 32. With ``M = mean >>> 8`` and
+``F = fast >>> 5``, the values at the start of the frame:
+
+1. Deviation: ``dev = env - M``.
+2. ``prod = b * dev`` for I and Q, and ``x_next = sat_12(rnd(prod, REF_SHIFT))``.
+3. Fast mean: ``fast' = fast + env - F``.
+4. Restart: if ``count >= 64`` and either ``F > 2 M + 8`` or ``2 F + 8 < M``,
+   then ``mean' = 8 fast'`` and ``count' = 32``.
+5. Otherwise, if ``count >= 1``, ``mean' = mean + dev * 2^(8 - gear)`` with
+   ``gear = min(8, floor(log2(count)))``, and ``count' = min(count + 1, 256)``.
+
+``mean`` (24 bits, 8 fraction bits) and ``fast`` (21 bits, 5 fraction bits)
+always stay within their widths, so every sum is exact. ``prod`` is at most
+32768 times 65535 in magnitude, and ``x_next`` saturates for any
+``REF_SHIFT`` below 21 at that size. ``x_next`` enters position 0 of the
 delay line at the start of the next frame, and every entry moves up one
 position. The line has ``16 * LANES + 1`` positions, ``X[0]`` to
-``X[16 LANES]``, and position ``p`` holds ``x[n-p]`` in frame ``n``.
+``X[16 LANES]``, and position ``j`` holds ``x[n-j]`` in frame ``n``.
 
-At the start of the canceller the whole line, and the value that would enter
-it, are set to zero. In bypass frames the line does not move.
+At the start of the canceller the whole line, the value that would enter it,
+``mean``, ``fast`` and ``count`` are set to zero, before the steps above. In
+the start frame ``env`` is zero, so ``x_next`` is zero and the means stay
+zero. The envelope stays zero until frame ``TX_DELAY + 2`` after the start.
+Where that comes after a count of 64 the restart catches it, so ``mean``
+comes within about 10% of the envelope's mean some 100 to 200 frames after
+the first envelope. In bypass frames the
+line and the means do not change.
 
 Lanes (cancel frames)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -487,7 +530,8 @@ crossing, so that a command in flight is dropped and never repeated.
 
 Both resets are active low and synchronous to their own clock. ``rst_n`` resets
 the core: pipelines, pointers, fill counts, frame count, gain queue, NCO,
-accumulator, estimate and error register. It leaves the registers as they are.
+accumulator, estimate, error register and envelope mean. It leaves the
+registers as they are.
 ``reg_rst_n`` returns the registers to their defaults, which select bypass, and
 the core follows at its next frame. While ``rst_n`` is low, received and TX
 samples are dropped and no coefficient window access is accepted. While

@@ -406,6 +406,28 @@ def test_envelope_mean_restarts_on_level_change():
         assert (model.env_mean, model.env_count) == expected, (count, slow, fast)
 
 
+def test_envelope_mean_after_long_tx_delay():
+    # TX_DELAY 300: the envelope stays zero until long after the count has
+    # run, and the restart takes the first envelope. 200 frames later the
+    # mean is within 10% of the average envelope from then on.
+    rng = random.Random(3)
+    taps = [word(round(rng.gauss(0, 3000 * math.exp(-j / 3))), round(rng.gauss(0, 3000 * math.exp(-j / 3))))
+            for j in range(16)]
+    cfg = Config(enable=1, tx_delay=300, tx_shift=11, tx_taps=taps)
+    model = XmcModel(lanes=3)
+    envelopes = []
+    means = []
+    for _ in range(1400):
+        tx = word(round(rng.gauss(0, 3000)), round(rng.gauss(0, 3000)))
+        envelopes.append(model.frame(0, 0, tx, cfg).env)
+        means.append(model.env_mean >> 8)
+    first = next(n for n, env in enumerate(envelopes) if env)
+    average = sum(envelopes[first + 200:]) / len(envelopes[first + 200:])
+    print(f"first envelope in frame {first}, mean {means[first + 200]} 200 frames later, average {average:.0f}")
+    assert first > 256
+    assert abs(means[first + 200] - average) < 0.1 * average
+
+
 def test_envelope_mean_stays_in_range():
     # 24 bits hold the mean at either end of the envelope and every gain
     for count in (1, 2, 5, 100, 256):
