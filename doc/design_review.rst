@@ -312,8 +312,8 @@ requirements and the changed plan, with the cases worked numerically.
        taps cannot learn the lag. The lag itself remains, as the plan
        states it, because the requirements give a one-pole accumulator.
      - Bench run ``cancellation``, blocker 100 Hz off at ``BLK_SHIFT`` 6:
-       -11.12 dB against the 6 dB limit (the model before the change:
-       +4.72 dB). Model tests at ``LANES`` 3 and 5 with the blocker 100 Hz
+       -11.66 dB against the 6 dB limit (the model before the change:
+       +5.03 dB). Model tests at ``LANES`` 3 and 5 with the blocker 100 Hz
        off, and 20 Hz off at ``BLK_SHIFT`` 4. Model test of the lag alone
        (200 Hz off at ``BLK_SHIFT`` 6, 61 Hz off at 8, 20 Hz off at 10):
        the blocker left in ``z`` is the plan's figure within 1%.
@@ -463,7 +463,7 @@ models of their own.
        The plan gives the bound on ``BLK_SHIFT`` for an offset (the lag at
        most a quarter of the product's level against the blocker).
      - Bench run ``cancellation``, 100 Hz off at ``BLK_SHIFT`` 6, which is
-       the bound: -11.12 dB. Model tests 100 Hz off at ``LANES`` 3 and 5.
+       the bound: -11.66 dB. Model tests 100 Hz off at ``LANES`` 3 and 5.
    * - M6
      - At ``BLK_SHIFT`` 10 to 12 the LMS waits until the rest of a blocker
        step in ``z`` has fallen below the product: after a core reset at
