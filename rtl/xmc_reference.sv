@@ -55,12 +55,28 @@ module xmc_reference #(
     end
   end
 
-  assign mean_step = 25'($signed(deviation)) << lift;
+  // Hold the blocker, the envelope and the deviation from frame cycle 7 on,
+  // so that the wires from the blocker and envelope units and the
+  // deviation's adder end in registers ahead of the multiplier. Both units
+  // load their outputs by cycle 6.
+  logic [31:0] blocker_held;
+  logic [15:0] env_held;
+  logic [16:0] deviation_held;
+
+  always_ff @(posedge clk) begin
+    if (frame_busy && frame_cycle == 4'd7) begin
+      blocker_held <= blocker;
+      env_held <= env;
+      deviation_held <= deviation;
+    end
+  end
+
+  assign mean_step = 25'($signed(deviation_held)) << lift;
 
   // Compare the fast and slow levels
   assign fast_level = env_fast[20:5];
   assign slow_level = env_mean[23:8];
-  assign fast_next = env_fast + {5'd0, env} - {5'd0, fast_level};
+  assign fast_next = env_fast + {5'd0, env_held} - {5'd0, fast_level};
   assign restart = env_count[8:6] != 3'd0 &&
                    ({2'd0, fast_level} > {1'b0, slow_level, 1'b0} + 18'd8 ||
                     {1'b0, fast_level, 1'b0} + 18'd8 < {2'd0, slow_level});
@@ -101,7 +117,7 @@ module xmc_reference #(
   logic [9:0][ProductWidth-1:0]  rows;
   logic [ProductWidth-1:0]       half_step;
 
-  assign factor = frame_cycle[0] ? blocker[15:0] : blocker[31:16];
+  assign factor = frame_cycle[0] ? blocker_held[15:0] : blocker_held[31:16];
   assign factor_bits = {factor, 1'b0};
   assign half_step = ref_shift == 5'd0 ? '0 : ProductWidth'(1) << (ref_shift - 5'd1);
 
@@ -117,7 +133,7 @@ module xmc_reference #(
     assign one = factor_bits[2*index+1] ^ factor_bits[2*index];
     assign two = (factor_bits[2*index+2] && !factor_bits[2*index+1] && !factor_bits[2*index]) ||
                  (!factor_bits[2*index+2] && factor_bits[2*index+1] && factor_bits[2*index]);
-    assign selected = one ? {deviation[16], deviation} : (two ? {deviation, 1'b0} : 18'd0);
+    assign selected = one ? {deviation_held[16], deviation_held} : (two ? {deviation_held, 1'b0} : 18'd0);
     assign row = selected ^ {18{negate}};
     assign placed = ProductWidth'({!row[17], row[16:0]}) << (2 * index);
 
