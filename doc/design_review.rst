@@ -327,8 +327,9 @@ requirements and the changed plan, with the cases worked numerically.
      - serious
      - The same change as X4. While the rest of the step is large, the
        signs of ``z`` follow it and the LMS makes little progress, but it
-       learns none of it, so it settles about ``2^BLK_SHIFT`` frames plus
-       its own settling time after the step, as the plan states.
+       learns none of it, so it settles about
+       ``ln(step / product) 2^BLK_SHIFT`` frames plus its own settling time
+       after the step, as the plan states (row M6).
      - Bench run ``cancellation`` at ``BLK_SHIFT`` 9: -19.58 dB 6,000 frames
        after the blocker falls to half and -13.94 dB 8,000 frames after a
        core reset (the model before the change: +5.55 and +0.94 dB). Model

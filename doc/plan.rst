@@ -338,8 +338,9 @@ from ``fast`` at a count of 32. With ``M = mean >>> 8`` and
 3. Fast mean: ``fast' = fast + env - F``.
 4. Restart: if ``count >= 64`` and either ``F > 2 M + 8`` or ``2 F + 8 < M``,
    then ``mean' = 8 fast'`` and ``count' = 32``.
-5. Otherwise, if ``count >= 1``, ``mean' = mean + dev * 2^(8 - gear)`` with
-   ``gear = min(8, floor(log2(count)))``, and ``count' = min(count + 1, 256)``.
+5. Otherwise ``count' = min(count + 1, 256)``, and if ``count >= 1`` also
+   ``mean' = mean + dev * 2^(8 - gear)`` with
+   ``gear = min(8, floor(log2(count)))``.
 
 ``mean`` (24 bits, 8 fraction bits) and ``fast`` (21 bits, 5 fraction bits)
 always stay within their widths, so every sum is exact. ``prod`` is at most
