@@ -123,8 +123,7 @@ proc place_memory {inst x y orient} {
   puts "floorplan: [plain_name [$inst getName]] at ([format %.2f $x], [format %.2f $y]) $orient"
 }
 
-# Size the die from the utilization and aspect targets
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# Fit the core inside the fixed die
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -135,36 +134,26 @@ set row_height [expr {[$site_object getHeight] / double($dbu)}]
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set a $die_aspect
-set b [expr {-2.0 * ($margin_x + $a * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 puts "floorplan: standard cells with scan twins [format %.0f $cell_area] um2 ($flops flops)"
 puts "floorplan: macros [format %.0f $macro_area] um2"
-puts "floorplan: core target ([format %.0f $cell_area] + [format %.0f $macro_area]) / $target_utilization = [format %.0f $core_target] um2"
 
 # Bring the core edges to the halos of the RX and TX memories, so that no row
-# is left between them and the south and north core edges. The die grows in
-# half-row steps until the core meets the utilization target.
+# is left between them and the south and north core edges
 lassign [macro_size $tx_macro] tx_width tx_height
 lassign [macro_size $rx_macro] rx_width rx_height
-set die_height [expr {floor($die_height / 0.01) * 0.01}]
-while {1} {
-  set rx_top [top_at_or_above [expr {$margin_y + $macro_halo + $rx_height}]]
-  set rx_y [expr {$rx_top - $rx_height}]
-  set core_y0 [expr {floor(($rx_y - $macro_halo) / $row_height + 1e-9) * $row_height}]
-  set tx_top [top_at_or_below [expr {$die_height - $margin_y - $macro_halo}]]
-  set tx_y [expr {$tx_top - $tx_height}]
-  set rows [expr {int(floor(($tx_top + $macro_halo - $core_y0) / $row_height + 1e-9))}]
-  set core_y1 [expr {$core_y0 + $rows * $row_height}]
-  set die_width [expr {round($a * $die_height / $site_width) * $site_width}]
-  set core_x0 $margin_x
-  set core_x1 [expr {$die_width - $margin_x}]
-  set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-  if {$core_area >= $core_target} {
-    break
-  }
-  set die_height [expr {$die_height + $row_height / 2.0}]
+set rx_top [top_at_or_above [expr {$margin_y + $macro_halo + $rx_height}]]
+set rx_y [expr {$rx_top - $rx_height}]
+set core_y0 [expr {floor(($rx_y - $macro_halo) / $row_height + 1e-9) * $row_height}]
+set tx_top [top_at_or_below [expr {$die_height - $margin_y - $macro_halo}]]
+set tx_y [expr {$tx_top - $tx_height}]
+set rows [expr {int(floor(($tx_top + $macro_halo - $core_y0) / $row_height + 1e-9))}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+set core_x0 $margin_x
+set core_x1 [expr {$die_width - $margin_x}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {$utilization > $max_utilization} {
+  utl::error FLW 41 "Utilization [format %.2f [expr {100.0 * $utilization}]]% of the fixed die is over [format %.0f [expr {100.0 * $max_utilization}]]%."
 }
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]

@@ -12,8 +12,13 @@ set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x
 set sram_corner TT_1p8V_25C
 
 # Floorplan
+# The die is the outline fixed at RTL freeze, sized for 45% utilization at
+# an aspect of 1.6. A later RTL change must fit it, up to max_utilization.
+set die_width 2606.36
+set die_height 1628.95
 set target_utilization 0.45
 set die_aspect 1.6
+set max_utilization 0.46
 set core_margin 10.0
 set macro_halo 10.0
 set tx_orient MY
