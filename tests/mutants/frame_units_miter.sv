@@ -96,6 +96,11 @@ module frame_units_miter #(
         u_original.u_ref.u_product.carry_in == u_mutant.u_ref.u_product.carry_in) begin
       (* part = "tie" *) assume (u_original.u_ref.u_product.sum == u_mutant.u_ref.u_product.sum);
     end
+    if (u_original.u_ref.u_deviation.a == u_mutant.u_ref.u_deviation.a &&
+        u_original.u_ref.u_deviation.b == u_mutant.u_ref.u_deviation.b &&
+        u_original.u_ref.u_deviation.carry_in == u_mutant.u_ref.u_deviation.carry_in) begin
+      (* part = "tie" *) assume (u_original.u_ref.u_deviation.sum == u_mutant.u_ref.u_deviation.sum);
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_tie
@@ -364,6 +369,14 @@ module frame_units_miter #(
     end
     (* part = "reference" *) assert (line_agrees || !u_original.cancel || (u_original.cancel_start && u_original.frame_busy && u_original.unit_cycle == 4'd0));
     (* part = "reference" *) assert (u_original.u_ref.x_next == u_mutant.u_ref.x_next);
+    // The envelope means and held operands load only in a cancel frame or
+    // a core reset, where both reference clocks run, so they never differ
+    (* part = "reference" *) assert (u_original.u_ref.env_mean == u_mutant.u_ref.env_mean);
+    (* part = "reference" *) assert (u_original.u_ref.env_fast == u_mutant.u_ref.env_fast);
+    (* part = "reference" *) assert (u_original.u_ref.env_count == u_mutant.u_ref.env_count);
+    (* part = "reference" *) assert (u_original.u_ref.blocker_held == u_mutant.u_ref.blocker_held);
+    (* part = "reference" *) assert (u_original.u_ref.env_held == u_mutant.u_ref.env_held);
+    (* part = "reference" *) assert (u_original.u_ref.deviation_held == u_mutant.u_ref.deviation_held);
     (* part = "reference" *) assert (u_original.u_ref.update_operand == u_mutant.u_ref.update_operand);
     if (u_original.busy_cancel) begin
       (* part = "reference" *) assert (u_original.u_ref.save_sum == u_mutant.u_ref.save_sum && u_original.u_ref.save_carry == u_mutant.u_ref.save_carry);
