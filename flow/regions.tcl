@@ -120,11 +120,12 @@ proc macro_box {inst} {
 # memory inside it, so each group gets one rectangle. The TX unit fills the
 # column east of the west memories from the blocker memory up to the TX pins,
 # and the blocker and the RX memory's wrapper the gap between the blocker and
-# RX memories, by the received-stream pins. The register block fills the gap
-# east of the blocker memory and south of the TX memory, beside the TX column. Each lane of the upper row takes the
-# strip east of its memory, along its read address pins, down to the middle of
-# the channel. A lane of the lower row takes a strip of its own east of its
-# memory, up to the middle of the channel. The subtractor takes the rest of
+# RX memories, by the received-stream pins. The register block takes the
+# south end of that column, east of the RX memory and beside the AXI and
+# clock pins. Each lane of the upper row takes the strip east of its memory,
+# along its read address pins, down to the middle of the channel. A lane of
+# the lower row takes a strip of its own east of its memory, up to the middle
+# of the channel. The subtractor takes the rest of
 # the channel's lower half, by the output pins, and the reference former the
 # block below it, which all lane strips border. The channel between the
 # western lane memories stays free for their read ports.
@@ -176,13 +177,14 @@ proc unit_region_boxes {} {
   dict set boxes tx [region_box $column_west $blk_y0 $column_east $north]
   dict set boxes west [region_box $west [expr {$rx_y1 + $halo}] $column_east [expr {$blk_y0 - $halo}]]
 
-  # The register block takes the gap between the blocker and TX memories, west
-  # of the TX column. Most of its nets are the 512 TX model taps, which the TX
-  # unit's tap select reads from there without crossing the central channel.
-  # Packed into the band below the first lower lane, its nets overflowed
-  # global routing round that lane's memory; left free, it filled the west
-  # mouth of the central channel, which then overflowed.
-  dict set boxes registers [region_box [expr {$blk_x1 + 2 * $halo}] $blk_y0 $column_west [expr {$tx_y0 - $halo}]]
+  # The register block takes the south end of the column east of the west
+  # memories, beside the AXI and clock pins, with the band of the blocker
+  # extractor and the RX memory's wrapper between it and the TX unit. Most of
+  # its nets are the 512 TX model tap bits, which run north up that column to
+  # the TX unit's tap select with no memory in their way. The gap between the
+  # blocker and TX memories is too small for it: with its repair buffers it
+  # fills that gap to a cell density over 0.8.
+  dict set boxes registers [region_box $column_west $south $column_east $rx_y1]
 
   # Strips east of the upper lanes
   set count [llength $upper]
