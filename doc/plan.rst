@@ -658,8 +658,9 @@ floorplan follows the data flow from west to east.
    * - Central channel
      - Reference former and its delay line among the lanes, then the lane sum
        and subtractor at the east end, beside the output pins
-   * - West, between the blocker and TX memories
-     - Register block, beside the TX column that reads its TX model taps
+   * - South, east of the RX memory
+     - Register block, beside the AXI and clock pins, at the south end of the
+       TX column that reads its TX model taps
 
 Each lane's multiply-accumulate sits in the channel beside its memory's read
 edge. Its update path runs round the memory to port 0 on the far edge, with a
@@ -707,8 +708,8 @@ registers are then moved next to their memory pins and held there.
      - a block 590 um by 376 um below the subtractor
    * - Register block
      - ``u_regs``
-     - the gap east of the blocker memory and south of the TX memory, west of
-       the TX column (520 to 713, 610 to 1175)
+     - the south end of the column east of the west memories, east of the RX
+       memory and south of the west band (713 to 1113, 13 to 442)
 
 The TX column takes 45% of the width east of the west column (420 um), and
 the gaps east of the two lane columns share the rest (257 um each). With
@@ -718,12 +719,15 @@ the met1 shorts there. At 420 um the regions fill to between 0.26 and 0.35.
 
 The frame controller and the remaining control registers have no region.
 The register block's nets are mostly the 512 TX model taps, read by the TX
-envelope's tap select, so it sits beside the TX column rather than by the
-AXI pins, whose 140 nets are on the 24.4 ns register clock. Packed into the
-band below lane 1's memory by the AXI pins, its nets overflowed global
-routing round that memory; left free, it filled the west mouth of the central
-channel, where the TX column's traffic to the lanes enters, and that
-overflowed.
+envelope's tap select, so it sits at the south end of the TX column's x
+range, with only the west band between them and no memory in the way, and
+beside the AXI pins, whose 140 nets are on the 24.4 ns register clock. Its
+region leaves it at 0.21 of the box at global placement. In the band below
+lane 1's memory its nets overflowed global routing round that memory; left
+free, it filled the west mouth of the central channel, where the TX column's
+traffic to the lanes enters, and that overflowed; in the gap between the
+blocker and TX memories its cells and their repair buffers reached a density
+of 0.8 to 1.0, and detailed routing did not converge there (runs/026).
 
 The power grid has met1 rails and met4 straps of the block's own, joined to
 horizontal met5 straps that stand for the chip grid. The met5 straps are the
