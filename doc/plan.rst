@@ -710,6 +710,10 @@ registers are then moved next to their memory pins and held there.
      - ``u_regs``
      - the south end of the column east of the west memories, east of the RX
        memory and south of the west band (713 to 1113, 13 to 442)
+   * - Frame controller
+     - ``u_frame``
+     - the band below lane 1's memory, between the register block and lane
+       1's strip (1113 to 1603, 13 to 248)
 
 The TX column takes 45% of the width east of the west column (420 um), and
 the gaps east of the two lane columns share the rest (257 um each). With
@@ -717,7 +721,11 @@ three equal gaps of 311 um, the TX region filled to 0.44 at global placement
 and its bins to 0.7 to 0.88 after repair, and detailed routing could not clear
 the met1 shorts there. At 420 um the regions fill to between 0.26 and 0.35.
 
-The frame controller and the remaining control registers have no region.
+The top level's remaining control registers have no region. The frame
+controller's frame start and configuration copy reach every unit; left free,
+its registers spread across the channel, and the frame start's repair tree
+took the enables of its own registers across the die and back, 0.7 ns over
+the placed limit (runs/026).
 The register block's nets are mostly the 512 TX model taps, read by the TX
 envelope's tap select, so it sits at the south end of the TX column's x
 range, with only the west band between them and no memory in the way, and

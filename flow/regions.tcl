@@ -16,6 +16,7 @@ proc register_group {name} {
     u_ref.* reference
     u_sub.* subtractor
     u_regs.* registers
+    u_frame.* frame
   } {
     if {[string match $pattern $name]} {
       return $group
@@ -122,7 +123,8 @@ proc macro_box {inst} {
 # and the blocker and the RX memory's wrapper the gap between the blocker and
 # RX memories, by the received-stream pins. The register block takes the
 # south end of that column, east of the RX memory and beside the AXI and
-# clock pins. Each lane of the upper row takes the strip east of its memory,
+# clock pins, and the frame controller the band below the first lower lane's
+# memory. Each lane of the upper row takes the strip east of its memory,
 # along its read address pins, down to the middle of the channel. A lane of
 # the lower row takes a strip of its own east of its memory, up to the middle
 # of the channel. The subtractor takes the rest of
@@ -185,6 +187,14 @@ proc unit_region_boxes {} {
   # blocker and TX memories is too small for it: with its repair buffers it
   # fills that gap to a cell density over 0.8.
   dict set boxes registers [region_box $column_west $south $column_east $rx_y1]
+
+  # The frame controller takes the band below the first lower lane's memory,
+  # between the register block and that lane's strip, by the reset and AXI
+  # pins. Its frame start and configuration copy reach every unit, and its
+  # window logic talks to the register block and the lanes. Left free, its
+  # cells spread from x 600 to 2,200 um, and the frame start's repair tree
+  # took the enables of its own registers across the channel and back.
+  dict set boxes frame [region_box [expr {$lower_x0 - $halo}] $south $lower_x1 [expr {$lower_y0 - $halo}]]
 
   # Strips east of the upper lanes
   set count [llength $upper]
