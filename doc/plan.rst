@@ -658,9 +658,9 @@ floorplan follows the data flow from west to east.
    * - Central channel
      - Reference former and its delay line among the lanes, then the lane sum
        and subtractor at the east end, beside the output pins
-   * - South, east of the RX memory
-     - Register block, beside the AXI and clock pins, at the south end of the
-       TX column that reads its TX model taps
+   * - West, between the blocker and TX memories
+     - Register block, beside the TX column, which holds its TX model taps
+       next to their reader
 
 Each lane's multiply-accumulate sits in the channel beside its memory's read
 edge. Its update path runs round the memory to port 0 on the far edge, with a
@@ -687,7 +687,7 @@ registers are then moved next to their memory pins and held there.
      - Registers
      - Region (um)
    * - TX envelope
-     - ``u_tx``
+     - ``u_tx`` and the register block's TX model taps
      - column east of the west memories, from the blocker memory north (713 to
        1113, 610 to 1610)
    * - West
@@ -708,8 +708,8 @@ registers are then moved next to their memory pins and held there.
      - a block 590 um by 376 um below the subtractor
    * - Register block
      - ``u_regs``
-     - the south end of the column east of the west memories, east of the RX
-       memory and south of the west band (713 to 1113, 13 to 442)
+     - the rest of ``u_regs``; the gap east of the blocker memory and south
+       of the TX memory, west of the TX column (520 to 713, 610 to 1175)
    * - Frame controller
      - ``u_frame``
      - the band below lane 1's memory, between the register block and lane
@@ -726,16 +726,21 @@ controller's frame start and configuration copy reach every unit; left free,
 its registers spread across the channel, and the frame start's repair tree
 took the enables of its own registers across the die and back, 0.7 ns over
 the placed limit (runs/026).
-The register block's nets are mostly the 512 TX model taps, read by the TX
-envelope's tap select, so it sits at the south end of the TX column's x
-range, with only the west band between them and no memory in the way, and
-beside the AXI pins, whose 140 nets are on the 24.4 ns register clock. Its
-region leaves it at 0.21 of the box at global placement. In the band below
-lane 1's memory its nets overflowed global routing round that memory; left
-free, it filled the west mouth of the central channel, where the TX column's
-traffic to the lanes enters, and that overflowed; in the gap between the
-blocker and TX memories its cells and their repair buffers reached a density
-of 0.8 to 1.0, and detailed routing did not converge there (runs/026).
+
+The register block's nets are mostly the 512 TX model taps, read in every
+frame by the TX envelope's tap select, so the taps sit in the TX column
+beside it, and the rest of the register block in the gap beside the TX
+column, whose 565 um border the taps' 512 read-back inputs cross. The AXI
+pins' 140 nets, on the 24.4 ns register clock, run up from the south edge.
+With the taps in the gap too, its cells and their repair buffers reached a
+density of 0.9 to 1.0 and detailed routing did not converge there; with the
+register block in the south, east of the RX memory, its tap nets ran north
+through the west band, and with it in the TX column its AXI, configuration
+and window nets ran down the corridor beside it, and either way a global
+route probe found those bands far over capacity. In the
+band below lane 1's memory its nets overflowed round that memory; left free,
+it filled the west mouth of the central channel, and that overflowed
+(runs/015, runs/026).
 
 The power grid has met1 rails and met4 straps of the block's own, joined to
 horizontal met5 straps that stand for the chip grid. The met5 straps are the

@@ -2,6 +2,8 @@
 
 # Placement group of a register, from its unit's instance name, or an empty
 # string for a register that may go anywhere
+# The register block's TX model taps go with the TX unit, whose tap select
+# reads all 512 of them in every frame.
 # The RX delay memory's wrapper sits in the west column with the received
 # inputs, apart from the rest of the subtractor at the east end of the channel.
 proc register_group {name} {
@@ -10,6 +12,7 @@ proc register_group {name} {
     return lane$index
   }
   foreach {pattern group} {
+    u_regs.taps* tx
     u_sub.u_mem.* west
     u_blk.* west
     u_tx.* tx
@@ -121,14 +124,14 @@ proc macro_box {inst} {
 # memory inside it, so each group gets one rectangle. The TX unit fills the
 # column east of the west memories from the blocker memory up to the TX pins,
 # and the blocker and the RX memory's wrapper the gap between the blocker and
-# RX memories, by the received-stream pins. The register block takes the
-# south end of that column, east of the RX memory and beside the AXI and
-# clock pins, and the frame controller the band below the first lower lane's
-# memory. Each lane of the upper row takes the strip east of its memory,
-# along its read address pins, down to the middle of the channel. A lane of
-# the lower row takes a strip of its own east of its memory, up to the middle
-# of the channel. The subtractor takes the rest of
-# the channel's lower half, by the output pins, and the reference former the
+# RX memories, by the received-stream pins. The rest of the register block
+# fills the gap east of the blocker memory and south of the TX memory,
+# beside the TX column, and the frame controller the band below the first
+# lower lane's memory. Each lane of the upper row takes the strip east of its
+# memory, along its read address pins, down to the middle of the channel. A
+# lane of the lower row takes a strip of its own east of its memory, up to
+# the middle of the channel. The subtractor takes the rest of the channel's
+# lower half, by the output pins, and the reference former the
 # block below it, which all lane strips border. The channel between the
 # western lane memories stays free for their read ports.
 proc unit_region_boxes {} {
@@ -179,14 +182,14 @@ proc unit_region_boxes {} {
   dict set boxes tx [region_box $column_west $blk_y0 $column_east $north]
   dict set boxes west [region_box $west [expr {$rx_y1 + $halo}] $column_east [expr {$blk_y0 - $halo}]]
 
-  # The register block takes the south end of the column east of the west
-  # memories, beside the AXI and clock pins, with the band of the blocker
-  # extractor and the RX memory's wrapper between it and the TX unit. Most of
-  # its nets are the 512 TX model tap bits, which run north up that column to
-  # the TX unit's tap select with no memory in their way. The gap between the
-  # blocker and TX memories is too small for it: with its repair buffers it
-  # fills that gap to a cell density over 0.8.
-  dict set boxes registers [region_box $column_west $south $column_east $rx_y1]
+  # The rest of the register block takes the gap between the blocker and TX
+  # memories, west of the TX column. The taps sit in the TX column beside
+  # their reader, and the 512 inputs of their read-back cross the 565 um
+  # border between the two boxes. With the taps in the gap too, their cells
+  # and repair buffers filled it to a density of 0.9 to 1.0, and detailed
+  # routing did not converge there; in the south box, east of the RX memory,
+  # the 512 tap nets ran north through the west band, which overflowed.
+  dict set boxes registers [region_box [expr {$blk_x1 + 2 * $halo}] $blk_y0 $column_west [expr {$tx_y0 - $halo}]]
 
   # The frame controller takes the band below the first lower lane's memory,
   # between the register block and that lane's strip, by the reset and AXI
