@@ -515,3 +515,63 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - not routed
      - 799,222 (first global route)
      - 024_blocker_residual
+   * - Reference less the envelope's mean, layout from an empty build
+     - d796afd
+     - detailed route, not converging (12,428 violations after ten iterations); ended
+     - -0.239 (a fresh global route of the stage's database)
+     - 
+     - -0.145 (the stage report after antenna repair)
+     - 10 (first route), 0 (final route)
+     - 12,708 after six iterations (scratch diagnostic route)
+     - 797,116 (first global route)
+     - 026_register_block_south
+   * - Held operands, die sized from the utilization
+     - 1c643cb
+     - place stage failed (FLW-0040), die over the outline
+     - -2.462 (place)
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 026_register_block_south
+   * - Trials A to C: die fixed to the outline, register block in the gap
+     - e738aa2 (C with uncommitted padding)
+     - global route's first pass not ending (A, C); place failed (B, -1.798)
+     - -0.355 (place, A and C)
+     - -0.503
+     - +0.024 (place, A)
+     - not ended
+     - not routed
+     - 789,752 (place, C)
+     - 026_register_block_south
+   * - Trials D and E: register block south; E with the frame region
+     - e8911fb, 8f87822
+     - D place failed (-0.704); E global route's first pass not ending
+     - +0.405 (cts, E)
+     - 0.000
+     - +0.031 (cts, E)
+     - not ended
+     - not routed
+     - 816,141 (cts, E)
+     - 026_register_block_south
+   * - Trial F1: TX model taps in the TX column, register block in the gap, frame region
+     - 8f87822 with the region change of 46f0810 (comments aside)
+     - detailed route running (9,717 violations after eight iterations)
+     - -0.015 (grt stage report)
+     - -0.015
+     - +0.013 (grt, fast)
+     - 1 (first route), 0 (final route)
+     - not finished
+     - 849,456 (grt)
+     - 026_register_block_south
+   * - Committed regions from the global placement, main build
+     - 46f0810
+     - global route stage; detailed route not started
+     - -0.701 (grt stage report after antenna repair)
+     - -214.197
+     - -0.055 (grt, fast)
+     - 3 (first route), 0 (final route)
+     - not routed
+     - 851,475 (grt)
+     - 026_register_block_south
