@@ -347,19 +347,23 @@ figure is not yet a judgement of the layout.
 
 F1's detailed route (12 threads), violations after each iteration::
 
-   82,707  63,735  60,995  27,649  16,213  12,744  10,539  9,717
+   82,707  63,735  60,995  27,649  16,213  12,744  10,539  9,717  9,197  8,879
 
-against 83,684, 65,496, 62,029, 27,327, 17,663, 15,273, 14,138 and 13,682
-for ``d796afd``. It was still running when this record was written; its
-end, and the place of the violations that are left, are not in this
-record.
+against 83,684, 65,496, 62,029, 27,327, 17,663, 15,273, 14,138, 13,682,
+12,958 and 12,428 for ``d796afd``. Each iteration then took about 12
+minutes and removed 3 to 5% of what was left, so the thirty iterations of
+the stage would not have reached zero; the run was ended after the tenth.
+A diagnostic route of six iterations on the same database (12 threads,
+scratch script) repeated the first two counts exactly; where the
+violations lie is not in this record.
 
 What is left
 ------------
 
-- The detailed route of this placement is not known to converge: after
-  eight iterations it is about 30% below the route of ``d796afd`` that did
-  not, and falling more slowly with each iteration.
+- The detailed route of this placement does not converge as it stands:
+  after ten iterations it is about 30% below the route of ``d796afd``, and
+  falling by 3 to 5% an iteration. Where its violations lie has not been
+  read.
 - No ECO, final stage, sign-off or rev B has run on the current RTL.
 - The stages after global placement do not repeat exactly from one build
   to the next at 8 threads.

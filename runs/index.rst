@@ -557,12 +557,12 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 026_register_block_south
    * - Trial F1: TX model taps in the TX column, register block in the gap, frame region
      - 8f87822 with the region change of 46f0810 (comments aside)
-     - detailed route running (9,717 violations after eight iterations)
+     - detailed route, not converging (8,879 violations after ten iterations); ended
      - -0.015 (grt stage report)
      - -0.015
      - +0.013 (grt, fast)
      - 1 (first route), 0 (final route)
-     - not finished
+     - 8,879 after ten iterations
      - 849,456 (grt)
      - 026_register_block_south
    * - Committed regions from the global placement, main build
