@@ -353,17 +353,31 @@ against 83,684, 65,496, 62,029, 27,327, 17,663, 15,273, 14,138, 13,682,
 12,958 and 12,428 for ``d796afd``. Each iteration then took about 12
 minutes and removed 3 to 5% of what was left, so the thirty iterations of
 the stage would not have reached zero; the run was ended after the tenth.
-A diagnostic route of six iterations on the same database (12 threads,
-scratch script) repeated the first two counts exactly; where the
-violations lie is not in this record.
+A diagnostic route of seven iterations on the same database (12 threads,
+scratch script, ``detailed_route -droute_end_iter 6``) repeated the counts
+of the first six exactly and left 10,539 (8,253 shorts, 2,234 spacing;
+7,369 on met1 and 2,735 on met2). About 6,250 of them lie in one strip 50
+um wide, x 700 to 750 um and y 750 to 1,000 um, the border between the
+register block's gap and the TX column, where the place stage had left the
+densest bins (0.76 to 0.91); in 50 um bins there::
+
+   y\x    650   700   750
+   950    337  1086   166
+   900    195  1370   103
+   850     39  1466   125
+   800      8  1525   317
+   750      4   680   136
+
+The taps' read-back cells and the taps meet at that border from both
+sides, so the cells pile against the region edge.
 
 What is left
 ------------
 
 - The detailed route of this placement does not converge as it stands:
   after ten iterations it is about 30% below the route of ``d796afd``, and
-  falling by 3 to 5% an iteration. Where its violations lie has not been
-  read.
+  falling by 3 to 5% an iteration. Most of what is left lies in the strip
+  where the taps and their read-back meet at the border of the two regions.
 - No ECO, final stage, sign-off or rev B has run on the current RTL.
 - The stages after global placement do not repeat exactly from one build
   to the next at 8 threads.
