@@ -687,7 +687,8 @@ registers are then moved next to their memory pins and held there.
      - Registers
      - Region (um)
    * - TX envelope
-     - ``u_tx`` and the register block's TX model taps
+     - ``u_tx``, the register block's TX model taps and the selection that
+       reads them back
      - column east of the west memories, from the blocker memory north (713 to
        1113, 610 to 1610)
    * - West
@@ -730,9 +731,15 @@ the placed limit (runs/026).
 The register block's nets are mostly the 512 TX model taps, read in every
 frame by the TX envelope's tap select, so the taps sit in the TX column
 beside it, and the rest of the register block in the gap beside the TX
-column, whose 565 um border the taps' 512 read-back inputs cross. The AXI
-pins' 140 nets, on the 24.4 ns register clock, run up from the south edge.
-With the taps in the gap too, its cells and their repair buffers reached a
+column. The read data register reads the taps through a 16-to-1 selection,
+which goes with the taps: a logic cell of the register block, or a free one
+that feeds it, joins the TX group when at least half of its inputs come from
+that group (617 cells at ``1c643cb``'s netlist), so that the 32 bits of
+the selected word cross the 565 um border instead of the 512 tap bits. With
+the selection in the gap, the taps and their read-back met at the border
+from both sides and detailed routing did not converge along it (runs/026).
+The AXI pins' 140 nets, on the 24.4 ns register clock, run up from the
+south edge. With the taps in the gap too, its cells and their repair buffers reached a
 density of 0.9 to 1.0 and detailed routing did not converge there; with the
 register block in the south, east of the RX memory, its tap nets ran north
 through the west band, and with it in the TX column its AXI, configuration

@@ -89,13 +89,97 @@ proc sort_into_groups {} {
   }
 
   # Keep the cells with exactly one group
-  set members {}
+  array set group_of {}
   foreach inst [array names groups_of] {
     if {[llength $groups_of($inst)] == 1} {
-      dict lappend members [lindex $groups_of($inst) 0] $inst
+      set group_of($inst) [lindex $groups_of($inst) 0]
     }
   }
+  follow_read_back group_of registers tx
+
+  set members {}
+  foreach inst [lsort [array names group_of]] {
+    dict lappend members $group_of($inst) $inst
+  }
   return $members
+}
+
+# Move read-back logic to the group whose registers it reads
+# A logic cell of group `from`, or a free one that drives a cell of `from`,
+# joins group `to` when its signal inputs come at least half from cells of
+# `to`, one level a pass, until none moves. The register block's read data
+# register reads the 512 TX model taps through a 16-to-1 selection, partly
+# through inverters that the TX envelope's tap select shares. Moved, that
+# selection sits in the TX column beside the taps, and its 32 outputs cross
+# to the register block instead of the tap bits.
+proc follow_read_back {group_array from to} {
+  upvar $group_array group_of
+  set block [ord::get_db_block]
+  set moved 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![is_unit_logic [$inst getMaster]]} {
+        continue
+      }
+      if {[info exists group_of($inst)]} {
+        if {$group_of($inst) ne $from} {
+          continue
+        }
+      } elseif {![drives_group $inst group_of $from]} {
+        continue
+      }
+      set inputs 0
+      set reading 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        incr inputs
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set cell [$driver getInst]
+            if {[info exists group_of($cell)] && $group_of($cell) eq $to} {
+              incr reading
+            }
+            break
+          }
+        }
+      }
+      if {$inputs > 0 && 2 * $reading >= $inputs} {
+        set group_of($inst) $to
+        incr moved
+        set changed 1
+      }
+    }
+  }
+  puts "regions: $moved cells that read $to and feed $from join $to"
+}
+
+# Whether a cell drives an input of a member of the group
+proc drives_group {inst group_array group} {
+  upvar $group_array group_of
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {[$sink isInputSignal] && [info exists group_of($cell)] && $group_of($cell) eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Box in microns, clipped to the core, as a list in database units
@@ -183,9 +267,12 @@ proc unit_region_boxes {} {
   dict set boxes west [region_box $west [expr {$rx_y1 + $halo}] $column_east [expr {$blk_y0 - $halo}]]
 
   # The rest of the register block takes the gap between the blocker and TX
-  # memories, west of the TX column. The taps sit in the TX column beside
-  # their reader, and the 512 inputs of their read-back cross the 565 um
-  # border between the two boxes. With the taps in the gap too, their cells
+  # memories, west of the TX column. The taps and the selection that reads
+  # them back sit in the TX column beside the tap select, and the selected
+  # word's 32 bits cross the 565 um border between the two boxes. With the
+  # selection in the gap, the place stage filled the border to 0.76 to 0.91
+  # and detailed routing did not converge along it; with the taps in the gap
+  # too, their cells
   # and repair buffers filled it to a density of 0.9 to 1.0, and detailed
   # routing did not converge there; in the south box, east of the RX memory,
   # the 512 tap nets ran north through the west band, which overflowed.
