@@ -577,11 +577,11 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - 026_register_block_south
    * - Read-back selection with the taps in the TX group, build from an empty folder
      - fad330e
-     - detailed route (see record)
+     - detailed route, not finished
      - -0.683 (grt stage report after antenna repair)
      - -2.016
      - -0.270 (grt, fast)
      - 1 (first route), 0 (final route)
-     - see record
+     - 6,980 after eight iterations
      - 849,187 (grt)
      - 027_read_back_with_taps
