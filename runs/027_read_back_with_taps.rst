@@ -170,14 +170,14 @@ The route stage (12 threads) started on the global route stage's database.
 Violations after each iteration, as far as this record goes (about 11
 minutes an iteration)::
 
-   83,489  62,623  58,985  25,390  14,321  10,047  8,008  6,980
+   83,489  62,623  58,985  25,390  14,321  10,047  8,008  6,980  5,772
 
 F1's, for comparison (runs/026)::
 
    82,707  63,735  60,995  27,649  16,213  12,744  10,539  9,717  9,197  8,879
 
-After eight iterations the count is 72% of F1's (6,980 against 9,717) and
-fell by 13% in the last iteration. Where the violations lie was not read:
+After nine iterations the count is 63% of F1's (5,772 against 9,197) and
+fell by 13% and then 17% in the last two iterations. Where the violations lie was not read:
 the stage writes its report only at its end.
 
 What is left

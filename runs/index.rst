@@ -582,6 +582,6 @@ setup and ff_n40C_1v95 for hold, in ns. Area is standard-cell area in um2.
      - -2.016
      - -0.270 (grt, fast)
      - 1 (first route), 0 (final route)
-     - 6,980 after eight iterations
+     - 5,772 after nine iterations
      - 849,187 (grt)
      - 027_read_back_with_taps
